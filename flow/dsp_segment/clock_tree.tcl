@@ -319,7 +319,10 @@ dict for {row tile} $tiles {
   set register_net [$block findNet clock_register_$row]
   lappend roots $register_net {*}[segment_clock::gated_nets $register_net]
 }
-set arguments [list -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load]
+# The builder's own routing rule is left off. It doubles the spacing on every layer, the Pad layer's 2 um too, and
+# the global router then charges each such net about 200 tracks in every routing cell that it crosses. The trunk gets
+# a rule of its own after the tree is built (post_cts.tcl).
+set arguments [list -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr none]
 foreach {variable flag} {CTS_BUF_DISTANCE -distance_between_buffers CTS_CLUSTER_SIZE -sink_clustering_size
                          CTS_CLUSTER_DIAMETER -sink_clustering_max_diameter CTS_BUF_LIST -buf_list
                          CTS_LIB_NAME -library} {

@@ -186,6 +186,36 @@ foreach pass {1 2} {
 }
 puts "Leaves: $leaf_count, delay cells: $segment_clock::delay_cells, leaf buffers: $segment_clock::split"
 
+# ROUTING RULE
+# The trunk and the taps run the length of the column on M6 and M7 and set the tile pin window, so their wires are
+# kept at twice the minimum spacing. The rule covers the signal layers only. Delay and leaf buffers added above
+# inherit the rule of the net that they split, so every other net is cleared.
+set rule [$block findNonDefaultRule clock_trunk_spacing]
+if {$rule eq "NULL"} {
+  set rule [odb::dbTechNonDefaultRule_create $block clock_trunk_spacing]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > 7} {
+      continue
+    }
+    set layer_rule [odb::dbTechLayerRule_create $rule $layer]
+    $layer_rule setWidth [$layer getWidth]
+    set factor [expr {[$layer getRoutingLevel] == 1 ? 1 : 2}]
+    $layer_rule setSpacing [expr {$factor * [$layer getSpacing]}]
+  }
+}
+set trunk_nets 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  set name [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
+  if {[regexp {^clock_(entry|root|trunk_repeater_[0-9]+|branch_[0-9]+_[0-9]+(_repeater_[0-9]+)?|(tile|register)_tap_[0-9]+)$} $name]} {
+    $net setNonDefaultRule $rule
+    incr trunk_nets
+  } else {
+    $net setNonDefaultRule NULL
+  }
+}
+puts "Routing rule [$rule getName] on $trunk_nets trunk and tap nets"
+
 # REPAIR
 # Port delays count from the mean register arrival, which exists only once the tree is built, so the constraints are
 # read again before repair.
