@@ -32,46 +32,94 @@ worker without an error.
 Global routing congestion
 -------------------------
 
-Global routing ends with no overflow, but only after three rounds of 30
-extra iterations (1,936 s in the last build) and 47 clock nets whose
-non-default rule was dropped::
+Global routing ended with no overflow, but only after three rounds of 30
+extra iterations (1,936 s in one build) and 47 clock nets whose non-default
+rule was dropped::
 
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_feeder\[3\].g_slice\[1\].g_entry\[2\].entry_clk
 
-The congestion reports place every overflow in the trunk column at x = 17.7
-to 20.5 um, next to the register taps, for example::
+Every overflow in the congestion reports was a single routing cell in the
+strip with one clock net as its source::
 
-   srcs: net:clknet_0_u_feeder\[0\].g_slice\[0\].g_entry\[6\].entry_clk net:clock_delay_net7749
-   comment: capacity:18 usage:202 overflow:184
+   srcs: net:clock_delay_net8638
+   comment: capacity:16 usage:200 overflow:184
+   bbox = (18.2400, 524.4000) - (18.8100, 524.9700) on Layer -
 
-The clock script puts each leaf net's delay buffers at the driven pin, so
-the 1,093 delay cells stack beside the eight register taps. A trial that laid
-each chain out 1.5 um a cell from the driven pin back toward its driver gave
-a better clock tree (segment registers 24.9 ps off the tiles' mean at SS and
-10.8 ps at FF, against 29.8 and 19.2 ps) but did not relieve global routing:
-after 180 extra iterations it still had overflow, in single routing cells
-at x = 12 to 18 um with ``usage:200`` against capacities of 13 to 19, and
-dropped the rule of 6 clock nets. A usage of 200 tracks in one cell does not
-come from the delay cells' own wires, so the cause is still open; the trial
-change was not kept.
+A trial that laid each delay chain out 1.5 um a cell from the driven pin back
+toward its driver did not remove it (usage 200 against capacities of 13 to 19
+after 180 extra iterations) and was not kept.
+
+Cause. The tree builder gave 1,415 nets one of 183 rules ``CTS_NDR_*``, and
+the delay cells inherited them from the leaf nets that they split (1,038
+delay nets). Each rule doubles the minimum spacing of every layer of the
+technology, the Pad layer's 2 um included, so it reads 4 um of spacing on a
+layer with a pitch of 0.08 um. The global router charges a rule net the
+largest track count over its layers, so every such net took about 200 tracks
+in each routing cell that it crossed, until the router dropped its rule. The
+trunk, the column's longest clock wires, had no rule at all.
+
+Fix. The tree builder runs with ``-apply_ndr none`` (``clock_tree.tcl``).
+After the leaf delays, ``post_cts.tcl`` gives the 29 nets of the trunk and
+the taps a rule of its own (``clock_trunk_spacing``, twice the minimum spacing
+on M2 to M7, none above) and clears every other net. A trial on the earlier
+clock tree database and then the rebuild on the restored tile views both
+routed globally at once:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Last build
-   * - global route overflow (M2 to M7)
+     - Builder's rule
+     - Trunk rule
+   * - extra congestion iterations
+     - about 90
+     - 10
+   * - global routing time
+     - 1,936 s
+     - 44 s
+   * - rules dropped (GRT-0273)
+     - 47
      - 0
+   * - overflow at the end
+     - 0
+     - 0
+   * - wire length after global routing
+     - 324,965 um
+     - 320,215 um
    * - usage, M2 / M3 / M4 / M5 / M6 / M7
      - 16.0 / 26.9 / 14.7 / 18.0 / 5.9 / 7.0%
-   * - wire length after global routing
-     - 329,060 um
+     - 14.6 / 23.6 / 14.4 / 22.0 / 5.3 / 6.4%
    * - setup WNS after repair at global route (estimate)
-     - +0.29 ps, then +10.0 ps after hold repair
-   * - hold endpoints left under the 10 ps margin
-     - 383, with ``[INFO RSZ-0032] Inserted 3 hold buffers``
-   * - detailed routing, first iteration
-     - 5,956 violations at 70%, about 35 minutes on eight threads
+     - +0.29 ps
+     - 0.0 ps, TNS 0
+   * - hold WNS after repair at global route (estimate)
+     - +10.0 ps
+     - +10.0 ps, 5 hold buffers
+
+The earlier detailed routing (builder's rule) stood at 10,524 violations
+after its first iteration (22 minutes on eight threads)::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Metal Spacing       73    273      0   1119      0    161      0    184      0    119      0    106
+   Recheck              6   1390      0   1137      0    385      0    122      0     48      0     10
+   Short                4    815     29    509     13     77     19    157      7     61      4     64
+   eolKeepOut           0   1872      0    359      0    267      0    116      0      6      0     12
+
+Supply pins of the register taps
+--------------------------------
+
+The first build with the trunk rule routed with no violation after 17
+iterations of detailed routing (about 17 minutes on eight threads), and then
+stopped in the final report's power grid check::
+
+   [WARNING PSM-0039] Unconnected instance clock_register_tap_0/VDD at location (18.252um, 1.890um).
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The clock script placed its cells in orientation R0 on every row. Rows 0, 1,
+4 and 5 of the register taps lie on flipped rows (MX), where R0 puts the
+cell's VDD pin on the VSS rail and its VSS pin on the VDD rail. The detailed
+router reported nothing, because both shapes are fixed. Fix: each trunk and
+tap cell takes its row's orientation (``clock_tree.tcl``).
 
 Not run: the finished segment, its sign-off run, flat timing, the scan shift
 on the routed netlist, the views, the stack check and IR drop.

@@ -44,7 +44,7 @@ if {[llength $sram_sinks] != [dict size $tiles]} {
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient]]
 }
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set fixed {}
@@ -115,6 +115,8 @@ proc segment_clock::add_buffer {name net_name master_name point input_net} {
   lassign $point x y
   set row [nearest_row $rows $x $y]
   set origin [free_origin $fixed $row $x [$master getWidth] $site_width]
+  # A cell that is not flipped with its row has its supply pins on the wrong rails.
+  $inst setOrient [lindex $row 4]
   $inst setLocation $origin [lindex $row 1]
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
