@@ -99,3 +99,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SEGMENT_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = $(SEGMENT_FLOW)/final_report_setup.tcl
