@@ -121,5 +121,19 @@ cell's VDD pin on the VSS rail and its VSS pin on the VDD rail. The detailed
 router reported nothing, because both shapes are fixed. Fix: each trunk and
 tap cell takes its row's orientation (``clock_tree.tcl``).
 
+Supply connections of the trunk
+-------------------------------
+
+With the orientation fixed, the segment finished to GDS (detailed routing
+with no violation, 6_report after a hook that gives M8 and M9 a resistance for
+the flow's own drop analysis, which stopped with PSM-0021). The first sign-off
+run on it failed the grid check::
+
+   fail pins: 42 supply pins are on no net of their kind (global_connect ties cells that were added late): clock_branch_6_7/VDD, clock_branch_6_7/VSS, ...
+
+The 21 trunk cells are created by the clock script and kept from change, and
+``global_connect`` passes over such cells in every later stage. Fix: the clock
+script runs ``global_connect`` before it marks them.
+
 Not run: the finished segment, its sign-off run, flat timing, the scan shift
 on the routed netlist, the views, the stack check and IR drop.

@@ -38,6 +38,17 @@ from = ["rst_n", "fabric_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into a two-flop synchronizer in its own domain"
 
+# NETLIST STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[7]", "reg_rdata[15]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[25]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[31]"]
+reason = "no register of the map holds these bits and the identity value has 0 there, so they always read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[7]", "reg_wdata[15]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register of the map has these bits, so writes to them are ignored"
+
 [[timing.analog_port]]
 name = ["drv_*"]
 reason = "only the row driver meets these pins; they pass straight through the segment"

@@ -267,7 +267,9 @@ $root_pin disconnect
 $root_pin connect $trunk_net
 odb::dbNet_destroy $root_input
 
-# The register taps stay open to change, because their delays are set in front of them after the tree is built.
+# Supply pins are tied first, because global_connect passes over cells that are kept from change. The register taps
+# stay open to change, because their delays are set in front of them after the tree is built.
+global_connect
 foreach inst [$block getInsts] {
   if {[string match clock_* [$inst getName]] && ![string match clock_register_tap_* [$inst getName]]} {
     $inst setDoNotTouch 1
