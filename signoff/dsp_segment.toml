@@ -49,6 +49,26 @@ what = "unread_input"
 names = ["reg_wdata[7]", "reg_wdata[15]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no writable register of the map has these bits, so writes to them are ignored"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_frontend.request_seq", "u_register_file.served", "u_fabric_reset_sync.stage_2"]
+reason = "register port handshake: the request sequence bit, its echo and the fabric domain's reset state each enter a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config[*].own", "u_write_port.u_hold_sync[*].data_out"]
+reason = "feeder interlock: each SRAM half's ownership level goes to the write port, and the write port's hold comes back to the tile's configuration, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_frontend.request_addr", "u_register_frontend.request_write", "u_register_frontend.request_wdata"]
+reason = "register port request fields, held by the four-phase handshake from before the sequence bit changes until the acknowledge, and captured when the synchronized sequence bit shows a new request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.served_rdata"]
+reason = "read data, held from before the echo bit changes until the next request, and captured when the synchronized echo shows the access served"
+
 [[timing.analog_port]]
 name = ["drv_*"]
 reason = "only the row driver meets these pins; they pass straight through the segment"

@@ -186,6 +186,61 @@ foreach pass {1 2} {
 }
 puts "Leaves: $leaf_count, delay cells: $segment_clock::delay_cells, leaf buffers: $segment_clock::split"
 
+# FABRIC CLOCK LEAVES
+# The tree builder spread the few ungated fabric registers of the central block over a tree as tall as the column,
+# and some leaf nets ran 100 to 200 um from their buffer to the registers (222 ps of clock slew at SS). Registers
+# that lie more than 40 um from their leaf buffer move, in groups of 40 um bands of rows, to a copy of that buffer
+# placed among them and fed from the same net, so that every fabric register keeps the same number of stages.
+set fabric_reach [segment_clock::dbu 40]
+set fabric_groups [dict create]
+foreach pin [segment_clock::register_pins fabric_clk] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set box [$iterm getBBox]
+  set driver_box [$driver getBBox]
+  if {abs([$box xMin] - [$driver_box xMin]) + abs([$box yMin] - [$driver_box yMin]) <= $fabric_reach} {
+    continue
+  }
+  dict lappend fabric_groups [list [[$iterm getNet] getName] [expr {[$box yMin] / $fabric_reach}]] $iterm
+}
+set fabric_index 0
+dict for {key iterms} $fabric_groups {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $iterms]}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $iterms]}]
+  }
+  set driver [[$block findNet [lindex $key 0]] getFirstOutput]
+  set inputs {}
+  foreach term [[$driver getInst] getITerms] {
+    if {[$term isInputSignal]} {
+      lappend inputs $term
+    }
+  }
+  if {[llength $inputs] != 1} {
+    error "fabric clock leaf driver [[$driver getInst] getName] is not a buffer or inverter"
+  }
+  incr fabric_index
+  set copy [odb::dbInst_create $block [[$driver getInst] getMaster] clock_fabric_leaf_$fabric_index]
+  set copy_net [odb::dbNet_create $block clock_fabric_leaf_net_$fabric_index]
+  $copy_net setSigType CLOCK
+  [$copy findITerm [[[lindex $inputs 0] getMTerm] getName]] connect [[lindex $inputs 0] getNet]
+  [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+}
+global_connect
+puts "Fabric clock leaf copies: $fabric_index"
+
 # ROUTING RULE
 # The trunk and the taps run the length of the column on M6 and M7 and set the tile pin window, so their wires are
 # kept at twice the minimum spacing. The rule covers the signal layers only. Delay and leaf buffers added above
