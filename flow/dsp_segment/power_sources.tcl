@@ -1,7 +1,10 @@
 # Package bumps sit on a 50 um pitch for each rail, the two rails interleaved 25 um apart in x and y, with the
-# array aligned to the segment's south-west corner. Each bump's 16 um pad feeds every M9 strap of its net beneath it.
+# array aligned to the segment's south-west corner. Each bump's 16 um pad feeds every M9 strap of its net beneath it
+# along the pad's whole length, so each strap gets a feed point every 2 um under the pad. A single point at the pad
+# centre crowds the current into one spot of the thin M9 and reads about twice the drop.
 set bump_pitch 50.0
 set pad_size 16.0
+set feed_step 2.0
 set first_bump {VDD {25.0 25.0} VSS {0.0 0.0}}
 
 read_db $::env(SOURCES_ODB)
@@ -38,9 +41,17 @@ dict for {net origin} $first_bump {
       foreach strap $straps {
         lassign $strap sx0 sy0 sx1 sy1
         set centre [expr {($sx0 + $sx1) / 2}]
-        set along [expr {max($sy0, min($sy1, $y))}]
-        if {abs($centre - $x) <= $pad_size / 2 && abs($along - $y) <= $pad_size / 2} {
-          lappend points [format {["M9", %.3f, %.3f]} $centre $along]
+        if {abs($centre - $x) > $pad_size / 2} {
+          continue
+        }
+        set seen {}
+        for {set offset [expr {-$pad_size / 2}]} {$offset <= $pad_size / 2} {set offset [expr {$offset + $feed_step}]} {
+          set along [format %.3f [expr {max($sy0, min($sy1, $y + $offset))}]]
+          if {abs($along - $y) > $pad_size / 2 || $along in $seen} {
+            continue
+          }
+          lappend seen $along
+          lappend points [format {["M9", %.3f, %s]} $centre $along]
           incr fed
         }
       }
