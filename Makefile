@@ -83,6 +83,7 @@ SEGMENT_STAGES = 1=$(call SEGMENT_FILES,$(SEGMENT_RTL) rtl/row_driver.sv models/
                  2=$(call SEGMENT_FILES,flow/dsp_segment/outline.py flow/dsp_segment/scan_swap.tcl flow/dsp_segment/floorplan.tcl flow/dsp_segment/pdn.tcl flow/dsp_segment/pdn_check.tcl) \
                  3=$(call SEGMENT_FILES,flow/dsp_segment/global_place_setup.tcl flow/dsp_segment/global_place_finish.tcl flow/dsp_segment/scan_stitch.tcl build/dsp_tile/views/scan_chains.txt) \
                  4=$(call SEGMENT_FILES,flow/dsp_segment/clock_*.tcl flow/dsp_segment/post_cts.tcl) \
+                 5=$(call SEGMENT_FILES,flow/dsp_segment/eco_hold*.tcl) \
                  6=$(call SEGMENT_FILES,flow/dsp_segment/final_report_setup.tcl $(wildcard build/dsp_tile/views/dsp_tile.gds))
 
 .PHONY: segment-guard segment-place segment-final

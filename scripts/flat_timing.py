@@ -16,8 +16,8 @@ TILE_RESULTS = ROOT / "build" / "dsp_tile" / "results" / "asap7" / "dsp_tile" / 
 SEGMENT_RESULTS = ROOT / "build" / "dsp_segment" / "results" / "asap7" / "dsp_segment" / "base"
 
 LIMITS = {
-    "segment": {"insertion": 600.0, "skew": 100.0, "window": 30.0},
-    "tile": {"insertion": 250.0, "skew": 100.0, "window": 20.0},
+    "segment": {"insertion": 600.0, "skew": 100.0, "window": 30.0, "offset": 30.0},
+    "tile": {"insertion": 250.0, "skew": 100.0, "window": 20.0, "offset": 30.0},
 }
 
 # A clock gate held open by SE passes no rising edge in OpenSTA, because the
@@ -97,6 +97,8 @@ def expected(level, checks, judge_insertion):
             names.append(f"{clock}_skew")
             if judge_insertion:
                 names.append(f"{clock}_insertion")
+        if level == "segment":
+            names.append("clk_register_offset")
         names.append("cascade_window")
     return names
 
@@ -130,7 +132,8 @@ def run(args, libraries, corner, mode, checks, judge_insertion):
                        FLAT_JUDGE_INSERTION="1" if judge_insertion else "0",
                        FLAT_INSERTION_LIMIT=str(limits["insertion"] if args.insertion_limit is None else args.insertion_limit),
                        FLAT_SKEW_LIMIT=str(limits["skew"] if args.skew_limit is None else args.skew_limit),
-                       FLAT_WINDOW_LIMIT=str(limits["window"] if args.window_limit is None else args.window_limit))
+                       FLAT_WINDOW_LIMIT=str(limits["window"] if args.window_limit is None else args.window_limit),
+                       FLAT_OFFSET_LIMIT=str(limits["offset"] if args.offset_limit is None else args.offset_limit))
     log = folder / f"{label}.log"
     with open(log, "w") as out:
         result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", str(SCRIPT)],
@@ -202,6 +205,8 @@ def main():
     parser.add_argument("--tiles", type=int, default=8, help="dsp_tile instances in the segment")
     parser.add_argument("--insertion-limit", type=float, help="ps at SS; 600 for the segment, 250 for the tile")
     parser.add_argument("--skew-limit", type=float, help="ps; 100 at both levels")
+    parser.add_argument("--offset-limit", type=float,
+                        help="ps; segment registers from the tiles' mean register arrival, 30")
     parser.add_argument("--window-limit", type=float, help="ps; 30 for the segment, 20 for the tile")
     parser.add_argument("--jobs", type=int, default=4, help="sta sessions at once, one thread each")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "flat_timing")

@@ -283,9 +283,26 @@ if {"clock" in $checks} {
         }
         check ${clock}_skew [expr {$latest - $earliest}] <= [setting SKEW_LIMIT]
         set outside {}
+        set inside {}
         dict for {pin latency} $registers {
-            if {![in_tile [get_full_name $pin]]} {
+            if {[in_tile [get_full_name $pin]]} {
+                lappend inside $latency
+            } else {
                 lappend outside $latency
+            }
+        }
+        # The segment's own registers are clocked at the tiles' mean register arrival (R10).
+        if {$clock eq "clk" && [llength $tiles]} {
+            if {![llength $inside] || ![llength $outside]} {
+                missing clk_register_offset "clk reaches no register inside or outside the tiles"
+            } else {
+                set tiles_mean [expr {[tcl::mathop::+ {*}$inside] / [llength $inside]}]
+                figure clk_tiles_mean $tiles_mean
+                set offset 0.0
+                foreach latency $outside {
+                    set offset [expr {max($offset, abs($latency - $tiles_mean))}]
+                }
+                check clk_register_offset $offset <= [setting OFFSET_LIMIT]
             }
         }
         if {[llength $tiles] && [llength $outside]} {

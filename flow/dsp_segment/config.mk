@@ -100,5 +100,8 @@ export POST_CTS_TCL = $(SEGMENT_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
+# ROUTING
+export POST_DETAIL_ROUTE_TCL = $(SEGMENT_FLOW)/eco_hold.tcl
+
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(SEGMENT_FLOW)/final_report_setup.tcl
