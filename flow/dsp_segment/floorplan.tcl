@@ -243,10 +243,12 @@ dict for {row inst} $srams {
 
 # CLOCK PINS
 # Both clock pins sit at the south-west corner. They touch the south edge but are reached from the west, because the
-# south edge of a stacked segment faces its lower twin and has no room for routing. Each is 0.288 um tall, so that a
-# via can land inside it clear of the die edge; pins one track tall left the detailed router no way out (DRT-0255).
+# south edge of a stacked segment faces its lower twin and has no room for routing. Each is about 0.28 um tall, so that
+# a via can land inside it clear of the die edge; pins one track tall left the detailed router no way out (DRT-0255).
+# The deck forbids an M4 width that is an even multiple of the minimum width (M4.W.3), so the M4 pin is eleven minimum
+# widths tall.
 place_pin -pin_name clk -layer M6 -location {0.192 0.144} -pin_size {0.384 0.288}
-place_pin -pin_name fabric_clk -layer M4 -location {0.192 0.144} -pin_size {0.384 0.288}
+place_pin -pin_name fabric_clk -layer M4 -location {0.192 0.132} -pin_size {0.384 0.264}
 
 # CASCADE PINS
 # Cascade ports lie exactly above and below the bottom and top tiles' cascade pins, so abutted twins meet pin to pin.
