@@ -112,9 +112,12 @@ their ``+test`` argument. A cover that does not exist yet is marked planned.
        by buffer and wire only.
      - clock insertion and skew in ``scripts/flat_timing.py``, flat timing
        at SS and FF
-     - open; after the clock tree the segment registers lie within 29.8 ps
-       (SS) and 19.2 ps (FF) of the tiles' mean arrival, placement
-       parasitics (run record "Segment clock tree")
+     - open; flat timing of the routed segment gives 582.8 ps of insertion
+       and 84.2 ps of skew at SS, but the segment registers lie up to
+       65.7 ps (SS), 39.1 ps (TT) and 22.6 ps (FF) from the tiles' mean
+       arrival, because the target took the tile's latency from its own
+       clock report (253.4 ps) where the tiles in place give 193 ps (run
+       record "Sign-off of the routed segment")
    * - R11
      - The cascade flop window added up to 40 ps against 30 (10 ps between
        tile pins at SS only, 30 ps inside the tile). The 65 flops also did not
@@ -124,8 +127,9 @@ their ``+test`` argument. A cover that does not exist yet is marked planned.
        two rows of about 44 um per edge.
      - cascade flop window in ``scripts/flat_timing.py`` at SS, TT and FF on
        the tile and on flat timing of the segment
-     - tile covered (12.0, 11.0 and 10.6 ps, run record "Sign-off of the routed tile"),
-       segment open
+     - covered: tile 12.0, 11.0 and 10.6 ps (run record "Sign-off of the
+       routed tile"), flat timing of the routed segment 12.7, 11.0 and
+       10.3 ps at SS, TT and FF (run record "Sign-off of the routed segment")
    * - R12
      - Selecting the channel in M3 made the FP accumulate loop four cycles and
        the integer loop two.

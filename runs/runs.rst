@@ -109,3 +109,30 @@ figure.
      - 0 (after 90 extra iterations)
      - 5,956 at 70% of the first iteration
      - -
+   * - :doc:`segment_route` (trunk rule, rebuilt on the signed-off tile)
+     - segment
+     - routed and finished
+     - 0.0 (global route estimate)
+     - 0
+     - +10.0 (estimate)
+     - 0 (after 10 extra iterations)
+     - 0 (router, 17 iterations)
+     - -
+   * - :doc:`segment_signoff` (second run)
+     - segment
+     - sign-off run on the routed segment
+     - +10.7
+     - 0
+     - -5.1
+     - 0
+     - 2 beyond a stock block's (M4.W.3)
+     - 4,461.6 um2
+   * - :doc:`segment_signoff` (fourth run, hold ECO)
+     - segment
+     - sign-off run on the routed segment
+     - +10.0
+     - 0
+     - +5.5
+     - 0
+     - 2 beyond a stock block's (M4.W.3)
+     - 4,501.4 um2

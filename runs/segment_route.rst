@@ -2,9 +2,9 @@ Segment routing attempts
 ========================
 
 The segment went from its clock tree into the flow's global and detailed
-routing (``finish`` target) four times in this round. None reached a
-finished database before the record was written, so no sign-off run of the
-segment exists yet.
+routing (``finish`` target) four times in one round without reaching a
+finished database. The next round found the causes below and finished it;
+its sign-off runs are in :doc:`segment_signoff`.
 
 Detailed routing stopped at the clock pin
 -----------------------------------------
@@ -62,8 +62,9 @@ Fix. The tree builder runs with ``-apply_ndr none`` (``clock_tree.tcl``).
 After the leaf delays, ``post_cts.tcl`` gives the 29 nets of the trunk and
 the taps a rule of its own (``clock_trunk_spacing``, twice the minimum spacing
 on M2 to M7, none above) and clears every other net. A trial on the earlier
-clock tree database and then the rebuild on the restored tile views both
-routed globally at once:
+clock tree database, and then a rebuild from synthesis on tile views written
+again from the signed-off tile database (the views on disk named another
+write of it), both routed globally at once:
 
 .. list-table::
    :header-rows: 1
@@ -135,5 +136,5 @@ The 21 trunk cells are created by the clock script and kept from change, and
 ``global_connect`` passes over such cells in every later stage. Fix: the clock
 script runs ``global_connect`` before it marks them.
 
-Not run: the finished segment, its sign-off run, flat timing, the scan shift
-on the routed netlist, the views, the stack check and IR drop.
+The finished segment's sign-off runs, flat timing, scan shift, IR drop and
+floorplan check are recorded in :doc:`segment_signoff`.

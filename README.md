@@ -16,31 +16,34 @@ The tile after detailed placement (100 x 75 um, notch at the north-east
 corner for the row driver), run record `runs/tile_place.rst`.
 
 **Status: not signed off.** The tile gives SIGNOFF PASS with the frozen RTL
-(runs/tile_signoff.rst). The segment is placed with met estimated timing
-and has its clock tree (runs/segment_anchors.rst, runs/segment_cts.rst).
-Its detailed routing had stopped on the clock pins at the south-west corner
-(DRT-0255), which the floorplan now makes taller; no whole sign-off run of
-the segment has been made yet. Known misses stand in `signoff/pending`. The RTL is
-frozen at commit `67ff322`; figures below come from the commits named in
-their run records.
+(runs/tile_signoff.rst). The segment has been routed to GDS and through
+whole sign-off runs (runs/segment_signoff.rst): the last one meets setup
+(+10.0 ps) and hold (+5.5 ps) in both modes at every corner, LVS, routing,
+crossings, clocks and gate-level simulation, and fails static IR drop on VDD
+(2.21% against the segment's 2%) and DRC on the `fabric_clk` pin (M4.W.3,
+fixed in the floorplan after that run and not yet rebuilt). Flat timing of
+the routed segment misses hold at FF by 7.3 ps and the segment-register
+offset of R10. Every miss stands in `signoff/pending`. The RTL is frozen at
+commit `67ff322`; figures below come from the commits named in their run
+records.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Main clock at SS, tile | 1,111 ps | sign-off: +11.3 ps setup at SS, +6.7 ps hold at FF | runs/tile_signoff.rst |
-| Main clock at SS, segment | 1,111 ps | placed: +59.9 ps (estimate, ideal clocks); after the clock tree: -5.4 ps setup at SS, -21.4 ps hold at FF (estimate) | runs/segment_anchors.rst, runs/segment_cts.rst |
+| Main clock at SS, segment | 1,111 ps | sign-off: +10.0 ps setup, +5.5 ps hold (both modes, SS to FF); flat timing: +12.0 ps setup at SS, -7.3 ps hold at FF | runs/segment_signoff.rst |
 | FMA latency, operand registers to result port | at most 8 cycles | 7 cycles | doc/interface.rst, testbench |
 | Throughput | 16 FMA per cycle | 16.0 per cycle (`FIGURE fma_per_cycle`) | testbench run `workload` |
 | Tile utilization (core less notch) | 58% | 59.4% | runs/tile_signoff.rst |
-| SLVT share | at most 28% | tile 16.1%; whole macro not measured on a finished segment | runs/tile_signoff.rst |
+| SLVT share | at most 28% | 14.2% of the whole macro (253,860 cells); tile 16.1% | runs/segment_signoff.rst |
 | Tile outline | about 4:3 | 100 x 75 um | runs/tile_outline.rst |
 | Segment outline | about 5:1 | 128.2 x 640.5 um (5.0) | runs/segment_anchors.rst |
 | Channel between tiles | at most 10 um | 5.064 um | runs/segment_anchors.rst |
-| Clock insertion at SS | at most 600 ps | about 595 ps (segment pin to tile pin 323.4 ps after the clock tree, tile 271.3 ps), estimate | runs/segment_cts.rst, runs/tile_signoff.rst |
-| Clock skew | within 100 ps | tile 33.7 ps; segment registers within 29.3 ps of the tiles' mean arrival after the clock tree | runs/tile_signoff.rst, runs/segment_cts.rst |
-| Cascade flops | within 30 ps at every corner | tile 8.2 / 7.6 / 7.4 ps (SS, TT, FF); eight tile clock pins within 0.4 ps | runs/tile_signoff.rst, runs/segment_cts.rst |
-| Static IR drop | at most 3% (1% tile, 2% segment) | tile 0.37%; segment not measured | runs/tile_signoff.rst |
+| Clock insertion at SS | at most 600 ps | 582.8 ps, flat timing of the routed segment | runs/segment_signoff.rst |
+| Clock skew | within 100 ps | 84.2 ps at SS (clk, flat timing), 53.1 ps (fabric_clk); segment registers up to 65.7 ps from the tiles' mean arrival against the plan's 30 ps | runs/segment_signoff.rst |
+| Cascade flops | within 30 ps at every corner | flat timing of the segment 12.7 / 11.0 / 10.3 ps (SS, TT, FF); tile 8.2 / 7.6 / 7.4 ps | runs/segment_signoff.rst, runs/tile_signoff.rst |
+| Static IR drop | at most 3% (1% tile, 2% segment) | tile 0.37%; segment VDD 2.21%, VSS under 2% | runs/tile_signoff.rst, runs/segment_signoff.rst |
 | Liberty against flat timing | within 10 ps | not measured on a routed segment | |
 | Two-instance stack | setup and hold met at SS and FF | not measured on a routed segment | |
 
