@@ -190,3 +190,32 @@ the tile's clock pin driven by the SDC's driving cell), while in place the
 tile's registers arrive 193 ps after their pins. Flat timing, views, stack
 and the hold difference between the tile's views and flat timing are open
 rows in ``signoff/pending``.
+
+Hand-off views
+--------------
+
+``make segment-views`` wrote LEF, Liberty at SS, TT and FF (one corner per
+session) and the netlist from the fourth run's database. The two-instance
+stack on them (``stack_check.py``) meets cascade setup (+629.7 ps at SS) and
+hold (+118.9 ps at FF). The comparison with flat timing
+(``check_views_flat.py``) fails 110 items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Worst difference, model against flat
+   * - early clock-to-output
+     - +105.5 ps (``fab_result[460]``, SS), +64.8 ps (``casc_out_data[63]``, SS)
+   * - late clock-to-output
+     - +48.1 ps (``fab_result[460]``, SS), +26.9 ps (``reg_rdata[8]``, SS)
+   * - input setup and hold
+     - -15.8 ps (``fab_a[289]`` setup, SS), -10.2 ps (``casc_in_data[41]`` hold, SS)
+   * - arcs on one side only
+     - 44 arcs of the unused ``reg_wdata`` bits in flat timing only;
+       ``casc_in_valid`` gives a slack but no arrival on both sides
+
+The early arcs come from write_timing_model, which writes one table from the
+latest path. The late ones come from the session that writes the views,
+which times the tiles by their own views rather than flat. Both stand in
+``signoff/pending``.
