@@ -44,8 +44,8 @@ records.
 | Clock skew | within 100 ps | 84.2 ps at SS (clk, flat timing), 53.1 ps (fabric_clk); segment registers up to 65.7 ps from the tiles' mean arrival against the plan's 30 ps | runs/segment_signoff.rst |
 | Cascade flops | within 30 ps at every corner | flat timing of the segment 12.7 / 11.0 / 10.3 ps (SS, TT, FF); tile 8.2 / 7.6 / 7.4 ps | runs/segment_signoff.rst, runs/tile_signoff.rst |
 | Static IR drop | at most 3% (1% tile, 2% segment) | tile 0.37%; segment VDD 2.21%, VSS under 2% | runs/tile_signoff.rst, runs/segment_signoff.rst |
-| Liberty against flat timing | within 10 ps | not measured on a routed segment | |
-| Two-instance stack | setup and hold met at SS and FF | not measured on a routed segment | |
+| Liberty against flat timing | within 10 ps | fails on 110 items: early clock-to-output up to 105.5 ps, late up to 48.1 ps, setup up to 15.8 ps | runs/segment_signoff.rst |
+| Two-instance stack | setup and hold met at SS and FF | cascade setup +629.7 ps (SS), hold +118.9 ps (FF), on the segment's views | runs/segment_signoff.rst |
 
 ## Layout of the repository
 
@@ -80,7 +80,7 @@ The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
 runs the model tests, the vector check, the testbench, the mutants, the
 coverage, the tile flow through placement, the early sign-off check of the
 placed tile, the floorplan check, and the segment's synthesis with its early
-sign-off check, and ends with a line `ci: N passed, N failed`. It took 19
+sign-off check, and ends with a line `ci: N passed, N failed`. It took 20
 minutes on 15 cores in a clean clone.
 
 `make signoff` rebuilds both levels to GDS from a clean checkout, runs
