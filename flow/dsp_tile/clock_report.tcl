@@ -11,6 +11,8 @@ set corner $::env(TILE_CORNER)
 if {[string index $stage 0] < 4} {
     error "$stage has no clock tree"
 }
+# The functional SDC drives clk as the segment's tile tap does.
+set ::env(TILE_SDC) [file join $::env(TILE_FLOW) dsp_tile_func.sdc]
 tile_load_corner $corner $stage
 
 # LATENCIES
