@@ -115,6 +115,9 @@ def liberty(args, corner):
 def run(args, libraries, corner, mode, checks, judge_insertion):
     folder = args.out / args.level
     label = f"{corner}_{mode}"
+    extra = {}
+    if args.hold_list:
+        extra = {"FLAT_HOLD_LIST": str(folder / f"{label}_hold.txt"), "FLAT_HOLD_MARGIN": str(args.hold_margin)}
     sdc = (args.sdc_folder or ROOT / "flow" / f"dsp_{args.level}") / f"dsp_{args.level}_{mode}.sdc"
     limits = LIMITS[args.level]
     environment = dict(os.environ,
@@ -133,7 +136,8 @@ def run(args, libraries, corner, mode, checks, judge_insertion):
                        FLAT_INSERTION_LIMIT=str(limits["insertion"] if args.insertion_limit is None else args.insertion_limit),
                        FLAT_SKEW_LIMIT=str(limits["skew"] if args.skew_limit is None else args.skew_limit),
                        FLAT_WINDOW_LIMIT=str(limits["window"] if args.window_limit is None else args.window_limit),
-                       FLAT_OFFSET_LIMIT=str(limits["offset"] if args.offset_limit is None else args.offset_limit))
+                       FLAT_OFFSET_LIMIT=str(limits["offset"] if args.offset_limit is None else args.offset_limit),
+                       **extra)
     log = folder / f"{label}.log"
     with open(log, "w") as out:
         result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", str(SCRIPT)],
@@ -188,6 +192,29 @@ def judge(level, label, log, returncode, checks, judge_insertion):
     return passed, failed
 
 
+def hold_list(args, runs, results):
+    """Merges the sessions' hold repair lists into one, the worst slack per pin."""
+    worst = {}
+    for (corner, mode, checks, judge_insertion), (label, log, code) in zip(runs, results):
+        lines = log.read_text(errors="replace").splitlines()
+        listing = args.out / args.level / f"{label}_hold.txt"
+        if not any(line.startswith("SESSION END") for line in lines) or not listing.is_file():
+            errors = [line for line in lines if line.startswith("Error")]
+            print(f"{label:10} FAIL  session gave no hold list: {errors[-1] if errors else 'see ' + str(log)}")
+            return 1
+        for line in lines:
+            if line.startswith("FIGURE hold_") or line.startswith("  inside a tile"):
+                print(f"{label:10} {line}")
+        for line in listing.read_text().splitlines():
+            pin, slack = line.rsplit(" ", 1)
+            worst[pin] = min(float(slack), worst.get(pin, float("inf")))
+    with open(args.hold_list, "w") as out:
+        for pin in sorted(worst):
+            out.write(f"{pin} {worst[pin]}\n")
+    print(f"flat_timing hold list: {len(worst)} pins within {args.hold_margin} ps, written to {args.hold_list}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Flat timing and clock figures of dsp_segment across its tiles, or of dsp_tile alone.")
     parser.add_argument("--level", choices=["segment", "tile"], default="segment")
@@ -208,6 +235,9 @@ def main():
     parser.add_argument("--offset-limit", type=float,
                         help="ps; segment registers from the tiles' mean register arrival, 30")
     parser.add_argument("--window-limit", type=float, help="ps; 30 for the segment, 20 for the tile")
+    parser.add_argument("--hold-list", type=Path,
+                        help="writes the pins to repair for hold instead of judging; segment level only")
+    parser.add_argument("--hold-margin", type=float, default=10.0, help="ps, for --hold-list")
     parser.add_argument("--jobs", type=int, default=4, help="sta sessions at once, one thread each")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "flat_timing")
     args = parser.parse_args()
@@ -228,12 +258,19 @@ def main():
         args.segment_spef = readable_spef(args.segment_spef, parasitics, "segment")
 
     runs = sessions(args)
+    if args.hold_list:
+        if args.level != "segment":
+            print("flat_timing: FAIL, --hold-list is for the segment")
+            return 1
+        runs = [(corner, mode, ["timing"], False) for corner in args.corners for mode in args.modes]
     if not runs:
         print(f"flat_timing {args.level}: FAIL, no session for corners {' '.join(args.corners)} and modes {' '.join(args.modes)}")
         return 1
     libraries = {corner: liberty(args, corner) for corner in {session[0] for session in runs}}
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         results = list(pool.map(lambda session: run(args, libraries[session[0]], *session), runs))
+    if args.hold_list:
+        return hold_list(args, runs, results)
     passed = failed = 0
     for (corner, mode, checks, judge_insertion), (label, log, code) in zip(runs, results):
         print(f"{label:10} log {log}")

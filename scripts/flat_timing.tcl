@@ -221,6 +221,74 @@ if {"timing" in $checks} {
     elapsed timing
 }
 
+# HOLD REPAIR LIST
+# For the segment's hold ECO: every endpoint within the margin of a hold miss,
+# named by the segment-level pin where a delay buffer can go. An endpoint
+# inside a tile is repaired at the tile pin through which its data enters.
+proc tile_of {name} {
+    foreach tile $::tiles {
+        set prefix [get_full_name $tile]/
+        if {[string equal -length [string length $prefix] $prefix $name]} {
+            return $prefix
+        }
+    }
+    return ""
+}
+
+proc entry_pin {path} {
+    set points [lmap point [get_property $path points] {get_property $point pin}]
+    set endpoint [lindex $points end]
+    set prefix [tile_of [get_full_name $endpoint]]
+    if {$prefix eq ""} {
+        return [get_full_name $endpoint]
+    }
+    for {set index [expr {[llength $points] - 1}]} {$index >= 0} {incr index -1} {
+        if {[tile_of [get_full_name [lindex $points $index]]] ne $prefix} {
+            break
+        }
+    }
+    if {$index < 0} {
+        return ""
+    }
+    set connected [[lindex $points $index] connected_pin_iterator]
+    set found ""
+    while {[$connected has_next]} {
+        set other [$connected next]
+        set name [get_full_name $other]
+        if {[$other is_hierarchical] && [tile_of $name] eq $prefix && [string first / [string range $name [string length $prefix] end]] < 0} {
+            set found $name
+        }
+    }
+    $connected finish
+    return $found
+}
+
+if {[info exists ::env(FLAT_HOLD_LIST)]} {
+    set margin [setting HOLD_MARGIN]
+    set repair [dict create]
+    set inside 0
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        set pin [entry_pin $path]
+        if {$pin eq ""} {
+            incr inside
+            puts "  inside a tile: [get_full_name [get_property $path endpoint]] [number $slack]"
+            continue
+        }
+        if {![dict exists $repair $pin] || $slack < [dict get $repair $pin]} {
+            dict set repair $pin $slack
+        }
+    }
+    set out [open [setting HOLD_LIST] w]
+    dict for {pin slack} $repair {
+        puts $out "$pin $slack"
+    }
+    close $out
+    figure hold_repair_pins [dict size $repair] ""
+    figure hold_inside_tiles $inside ""
+    elapsed hold_list
+}
+
 # CLOCK ARRIVALS
 # Each register's latency is the midpoint of its early and late arrival, as
 # sign-off takes it. The tiles' lockup latches are clocked at the tile pin on

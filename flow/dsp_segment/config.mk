@@ -1,5 +1,5 @@
 export SEGMENT_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-PROJECT_ROOT := $(abspath $(SEGMENT_FLOW)/../..)
+export PROJECT_ROOT := $(abspath $(SEGMENT_FLOW)/../..)
 
 export DESIGN_NAME = dsp_segment
 export PLATFORM = asap7
@@ -101,6 +101,8 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
+# The hold ECO times the routed segment flat, with the tile netlist of the views and the tile's own parasitics.
+export TILE_SPEF ?= $(PROJECT_ROOT)/build/dsp_tile/results/asap7/dsp_tile/base/6_final.spef
 export POST_DETAIL_ROUTE_TCL = $(SEGMENT_FLOW)/eco_hold.tcl
 
 # FINISHING

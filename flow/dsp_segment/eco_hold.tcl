@@ -3,25 +3,31 @@ namespace eval eco_hold {
 }
 
 # HOLD ECO
-# Repair at global routing works on estimated wires, and a few fabric shift paths came out short of hold at FF once
-# the routed segment was extracted (sign-off: 5.1 ps on scan_in[4] into the write port's hold synchronizer). Every
-# endpoint that lies within the margin of a hold miss at the fast corner gets delay buffers in front of it, and the
-# nets that changed are routed again. Repair at global routing would also have moved other cells.
-set hold_margin 10.0
+# Repair at global routing works on estimated wires and on the tile's views, and flat timing of the routed segment
+# (tile netlists with their own parasitics) found hold misses at FF on tile input registers that sign-off on the views
+# passed. Every segment-level pin that lies within the margin of a hold miss in flat timing at the fast corner, in
+# either mode, gets delay buffers in front of it, and the nets that changed are routed again. An endpoint inside a
+# tile is repaired at the tile pin through which its data enters.
+set hold_margin 8.0
 set buffer_step 9.0
 set buffer_cell BUFx2_ASAP7_75t_R
 
 # Extraction drops the router's patch shapes from the wires (13,370 minimum-area markers at sign-off when it ran in
-# this session), so the routed database is timed on extracted parasitics in a session of its own
-# (eco_hold_timing.tcl), which lists the endpoints.
+# this session), so the routed database is extracted in a session of its own (eco_hold_timing.tcl), and
+# scripts/flat_timing.py times it flat with the tiles.
 proc eco_hold::short_endpoints {margin} {
   set routed [file join $::env(RESULTS_DIR) 5_2_hold_eco.odb]
   set listing [file join $::env(RESULTS_DIR) 5_2_hold_eco.txt]
+  set ::env(HOLD_ECO_SPEF) [file join $::env(RESULTS_DIR) 5_2_hold_eco.spef]
+  set ::env(HOLD_ECO_NETLIST) [file join $::env(RESULTS_DIR) 5_2_hold_eco.v]
   write_db $routed
-  set ::env(HOLD_ECO_MARGIN) $margin
-  set ::env(HOLD_ECO_ENDPOINTS) $listing
   exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
     [file join $eco_hold::folder eco_hold_timing.tcl] >@ stdout 2>@ stderr
+  exec python3 [file join $::env(PROJECT_ROOT) scripts flat_timing.py] --level segment --corners ff --modes func shift \
+    --segment-netlist $::env(HOLD_ECO_NETLIST) --segment-spef $::env(HOLD_ECO_SPEF) \
+    --tile-netlist [file join $::env(TILE_VIEWS) dsp_tile.v] --tile-spef $::env(TILE_SPEF) \
+    --hold-list $listing --hold-margin $margin --jobs 2 --out [file join $::env(RESULTS_DIR) hold_eco_flat] \
+    >@ stdout 2>@ stderr
   set found {}
   set handle [open $listing]
   while {[gets $handle line] >= 0} {
@@ -33,13 +39,13 @@ proc eco_hold::short_endpoints {margin} {
     lappend found $pin $slack
   }
   close $handle
-  file delete $routed $listing
+  file delete $routed $listing $::env(HOLD_ECO_SPEF) $::env(HOLD_ECO_NETLIST)
   return $found
 }
 
 set block [ord::get_db_block]
 set short [eco_hold::short_endpoints $hold_margin]
-puts "Hold ECO: [expr {[llength $short] / 2}] endpoints within $hold_margin ps of a hold miss at the fast corner"
+puts "Hold ECO: [expr {[llength $short] / 2}] pins within $hold_margin ps of a hold miss at the fast corner in flat timing"
 
 if {[llength $short]} {
   # EDITS
