@@ -39,6 +39,19 @@ proc output_net {block inst} {
   return $net
 }
 
+# A first synchronizer stage may be metastable after capture, so a chain must not unload through it. The last flop
+# that is not one is moved to the end.
+proc end_off_first_stage {order} {
+  set index [expr {[llength $order] - 1}]
+  while {$index >= 0 && [regexp {(^|\.)stage_1(\$|$)} [[lindex $order $index] getName]]} {
+    incr index -1
+  }
+  if {$index < 0} {
+    error "every flop of a chain is a synchronizer's first stage"
+  }
+  return [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+}
+
 # TILES
 set tiles [dict create]
 foreach inst [$block getInsts] {
@@ -117,10 +130,11 @@ foreach inst [$block getInsts] {
 }
 
 # MAIN CHAIN ORDER
-# Each row's flops are shared out in vertical stripes, west to east in chain order like the tile pins. A row's
-# share both starts and ends at the south of the row, next to the north pins of the tile below and the south pins
-# of its own tile, so it climbs the west half of its stripe and comes back down the east half.
-set order [dict create]
+# Each row's flops are shared out in vertical stripes, west to east in chain order like the tile pins. A chain leaves
+# the top tile at the north edge, descends the east halves of its stripes to the south of the segment and climbs the
+# west halves back to its scan_out port at the north end of the west edge.
+set descents [dict create]
+set ascents [dict create]
 for {set row 0} {$row < $tile_count} {incr row} {
   set flops {}
   if {[dict exists $rows $row]} {
@@ -130,42 +144,45 @@ for {set row 0} {$row < $tile_count} {incr row} {
   for {set chain 0} {$chain < $main_chains} {incr chain} {
     set stripe [lrange $flops [expr {$chain * $count / $main_chains}] [expr {($chain + 1) * $count / $main_chains - 1}]]
     set half [expr {[llength $stripe] / 2}]
-    set up [lsort -integer -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
-    set down [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]
-    if {$row == $tile_count - 1} {
-      set path [concat $down $up]
-    } else {
-      set path [concat $up $down]
-    }
-    dict set order $row $chain [lmap flop $path {lindex $flop 2}]
+    dict lappend ascents $chain {*}[lrange $stripe 0 [expr {$half - 1}]]
+    dict lappend descents $chain {*}[lrange $stripe $half end]
   }
 }
 
+set order [dict create]
+for {set chain 0} {$chain < $main_chains} {incr chain} {
+  set path [concat [lsort -integer -decreasing -index 1 [dict get $descents $chain]] \
+                   [lsort -integer -index 1 [dict get $ascents $chain]]]
+  set members [lmap flop $path {lindex $flop 2}]
+  if {[llength $members] > 0} {
+    set members [end_off_first_stage $members]
+  }
+  dict set order $chain $members
+}
+
 # MAIN CHAIN STITCHING
-# Each row's flops go in just ahead of the row's tile, between the net that reaches its scan_in pin and the pin.
-# They need no lockup latch of their own, because the latch at the scan_out of the tile below passes new data only
-# after the falling edge and so leaves them half a period of hold margin. The last row's flops follow the last tile
-# instead, so that a segment flop drives each scan_out port: from the top tile's latch, opened at the falling edge,
-# the port missed its 555 ps budget by up to 45 ps at placement. SDFH has QN only, so every segment flop inverts
-# once, and each tile adds the inversions of its own chain.
+# The tiles stay linked exactly as the RTL connects them, from the scan_in port through u_tile[0] up to the top tile,
+# so that every tile input keeps its functional net. The segment flops follow the top tile, and the last of them
+# drives the scan_out port: from the top tile's latch, opened at the falling edge, the port missed its 555 ps budget
+# by up to 45 ps at placement. The first segment flop needs no lockup latch of its own, because the latch at the top
+# tile's scan_out passes new data only after the falling edge and so leaves it half a period of hold margin. SDFH has
+# QN only, so every segment flop inverts once, and each tile adds the inversions of its own chain.
 set report [open [file join $::env(REPORTS_DIR) scan_chains.txt] w]
 for {set chain 0} {$chain < $main_chains} {incr chain} {
   set lines {}
-  set flop_count 0
-  set inversions 0
   lassign [dict get $tile_chain_counts $chain] tile_flops tile_inversions
   for {set row 0} {$row < $tile_count} {incr row} {
     set tile [dict get $tiles $row]
     set tile_input [$tile findITerm "scan_in\[$chain\]"]
-    set previous [$tile_input getNet]
+    set net [$tile_input getNet]
     if {$row == 0} {
       set expected "port scan_in\[$chain\]"
-      set found [expr {$previous eq "NULL" ? "" : "port [driving_port $previous]"}]
+      set found [expr {$net eq "NULL" ? "" : "port [driving_port $net]"}]
     } else {
       set expected "[[dict get $tiles [expr {$row - 1}]] getName]/scan_out\[$chain\]"
       set found ""
-      if {$previous ne "NULL"} {
-        foreach iterm [$previous getITerms] {
+      if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
           if {[$iterm getIoType] eq "OUTPUT"} {
             set found "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
           }
@@ -175,55 +192,43 @@ for {set chain 0} {$chain < $main_chains} {incr chain} {
     if {$found ne $expected} {
       error "[$tile getName]/scan_in\[$chain\] is reached from '$found', expected $expected"
     }
-
-    set members [dict get $order $row $chain]
-    set tile_line "  [$tile getName] scan_in\[$chain\] scan_out\[$chain\] flops $tile_flops inversions $tile_inversions"
-    if {$row == $tile_count - 1 && [llength $members] > 0} {
-      # The top tile's scan_out net keeps its loads, the port buffer, which move to the last flop's output.
-      set tile_output [$tile findITerm "scan_out\[$chain\]"]
-      set port_net [$tile_output getNet]
-      if {$port_net eq "NULL" || [llength [$port_net getBTerms]] > 0} {
-        error "[$tile getName]/scan_out\[$chain\] does not reach its port through a buffer"
-      }
-      set port_loads [lmap iterm [$port_net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
-      $tile_output disconnect
-      set previous [odb::dbNet_create $block "[$tile getName]_scan_out_$chain"]
-      $tile_output connect $previous
-      lappend lines $tile_line
-      foreach inst $members {
-        set scan_input [$inst findITerm SI]
-        $scan_input disconnect
-        $scan_input connect $previous
-        set previous [output_net $block $inst]
-        lappend lines "  [$inst getName]"
-      }
-      foreach iterm $port_loads {
-        $iterm disconnect
-        $iterm connect $previous
-      }
-      if {[llength [$port_net getITerms]] == 0} {
-        odb::dbNet_destroy $port_net
-      }
-    } else {
-      foreach inst $members {
-        set scan_input [$inst findITerm SI]
-        $scan_input disconnect
-        $scan_input connect $previous
-        set previous [output_net $block $inst]
-        lappend lines "  [$inst getName]"
-      }
-      if {[llength $members] > 0} {
-        $tile_input disconnect
-        $tile_input connect $previous
-      }
-      lappend lines $tile_line
-    }
-    incr flop_count [expr {[llength $members] + $tile_flops}]
-    incr inversions [expr {[llength $members] + $tile_inversions}]
+    lappend lines "  [$tile getName] scan_in\[$chain\] scan_out\[$chain\] flops $tile_flops inversions $tile_inversions"
   }
+
+  # The top tile's scan_out net keeps its loads, the port buffer, which move to the last flop's output.
+  set members [dict get $order $chain]
+  if {[llength $members] > 0} {
+    set top_tile [dict get $tiles [expr {$tile_count - 1}]]
+    set tile_output [$top_tile findITerm "scan_out\[$chain\]"]
+    set port_net [$tile_output getNet]
+    if {$port_net eq "NULL" || [llength [$port_net getBTerms]] > 0} {
+      error "[$top_tile getName]/scan_out\[$chain\] does not reach its port through a buffer"
+    }
+    set port_loads [lmap iterm [$port_net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+    $tile_output disconnect
+    set previous [odb::dbNet_create $block "[$top_tile getName]_scan_out_$chain"]
+    $tile_output connect $previous
+    foreach inst $members {
+      set scan_input [$inst findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $previous
+      set previous [output_net $block $inst]
+      lappend lines "  [$inst getName]"
+    }
+    foreach iterm $port_loads {
+      $iterm disconnect
+      $iterm connect $previous
+    }
+    if {[llength [$port_net getITerms]] == 0} {
+      odb::dbNet_destroy $port_net
+    }
+  }
+
+  set flop_count [expr {[llength $members] + $tile_count * $tile_flops}]
+  set inversions [expr {[llength $members] + $tile_count * $tile_inversions}]
   puts $report "chain $chain scan_in\[$chain\] scan_out\[$chain\] flops $flop_count inversions $inversions"
   puts $report [join $lines "\n"]
-  utl::info FLW 912 "Chain $chain holds [expr {$flop_count - $tile_count * $tile_flops}] segment flops and $tile_count tiles, $flop_count flops in all."
+  utl::info FLW 912 "Chain $chain holds $tile_count tiles and [llength $members] segment flops, $flop_count flops in all."
 }
 
 # FABRIC CHAIN ORDER
@@ -240,16 +245,7 @@ foreach flop $fabric_flops {
 }
 set fabric_order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 
-# A first synchronizer stage may be metastable after capture, so the chain must not unload through it. The last
-# flop that is not one is moved to the end.
-set index [expr {[llength $fabric_order] - 1}]
-while {$index >= 0 && [regexp {(^|\.)stage_1(\$|$)} [[lindex $fabric_order $index] getName]]} {
-  incr index -1
-}
-if {$index < 0} {
-  error "every fabric_clk flop is a synchronizer's first stage"
-}
-set fabric_order [concat [lreplace $fabric_order $index $index] [list [lindex $fabric_order $index]]]
+set fabric_order [end_off_first_stage $fabric_order]
 
 # FABRIC CHAIN PORTS
 # scan_in[4] has no load in the RTL and scan_out[4] is tied low, so neither got a port buffer. The tie cell and the
