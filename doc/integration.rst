@@ -1,165 +1,326 @@
 Integration notes
 =================
 
-``dsp_segment`` is an ASAP7 hard macro that the chip stacks up every DSP
-column, each segment abutted to the next in orientation R0. It is about
-128 x 640 um, as derived in :doc:`specification`, section
-"Segment outline". The LEF gives the final outline. Its function, ports and
-registers are specified in :doc:`interface`.
+``dsp_segment`` is an ASAP7 hard macro of 128.224 x 640.512 um that the chip
+stacks up every DSP column, each segment abutted to the one below in
+orientation R0. It runs its slices, feeders and cascade on ``clk`` (1,111 ps)
+and its write and register ports on ``fabric_clk`` (2,222 ps). Its function,
+ports and registers are specified in :doc:`interface`, and the derivation of
+its outline in :doc:`specification`, section "Segment outline".
 
-Views
------
+The segment has not signed off. The views below come from the final
+database of the fourth sign-off run (run record "Sign-off of the routed
+segment", section "Fourth sign-off run"), and the items that are still open
+are listed at the end of these notes.
 
-The Makefile builds all views from a clean checkout of the repository
-(``make segment-views``, after ``make segment-final``) into
-``build/dsp_segment/views``, one session per corner for the Liberty models.
+Hand-off folder
+---------------
+
+``make handoff`` gathers the views of the final database into
+``build/handoff`` (``HANDOFF=DIR`` writes elsewhere). It runs ``make
+segment-views`` first, which writes the LEF and the Liberty models from the
+same database, and it stops on any missing input, on views written from
+another database, and on a corner without a Liberty model.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Contents
-   * - LEF
-     - outline, signal pins, M9 supply pins, obstructions on M1 to M9 where
-       the segment has shapes
-   * - GDS
-     - layout of the segment, without the row driver's layout
-   * - netlist
-     - gate-level Verilog of the segment and its tiles, with the buffer SRAMs
-       and row drivers as instances of their cells
-   * - Liberty
-     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
-       0 C)
-   * - SPEF
-     - parasitics of the routed segment
-   * - SDC
-     - the segment's constraints, one file per mode (``func``, ``shift``)
+   * - ``dsp_segment.gds``
+     - layout of the segment and its tiles. The buffer SRAMs and row drivers
+       are empty cells, because the kit has no layout of the SRAM and the
+       fabric supplies the driver.
+   * - ``dsp_segment.lef``
+     - outline, signal pins, M9 supply straps, and obstructions over the whole
+       outline on M1 to M9
+   * - ``dsp_segment.v``
+     - gate-level netlist with the tiles, SRAMs and row drivers as instances
+   * - ``dsp_segment.spef``
+     - extracted parasitics of the routed segment
+   * - ``dsp_segment_ss.lib``, ``dsp_segment_tt.lib``, ``dsp_segment_ff.lib``
+     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C)
+   * - ``dsp_segment_func.sdc``, ``dsp_segment_shift.sdc``
+     - constraints of the functional and the shift mode
+   * - ``dsp_segment.sdc``
+     - the functional constraints, which ``dsp_segment_func.sdc`` sources
+   * - ``MANIFEST.sha256``
+     - checksums of every file, which ``sha256sum -c`` reads, and comment
+       lines with the source commit, the database's checksum, the Liberty
+       files of each corner and how to read them
 
-Each boundary arc of the Liberty models must be within 10 ps of flat timing
-of the routed macro, which ``make segment-views-flat`` measures. The timing
-model carries one clock-to-output table per output, taken from the latest
-path, so the earliest arrival at an output can lie well before the model's
-figure, and a receiving block's hold check on the model is optimistic by
-that much. The buffer SRAM has a typical timing model only, so
-figures that rest on it are estimates and are marked so in the run records.
+The manifest also says, stage by stage, whether the database was built from
+the flow inputs of the checkout that wrote the folder, so a hand-off from an
+older database is marked as such.
 
-Pins and abutment
------------------
+Both mode SDCs source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which
+belongs to the sign-off installation and is not copied into the folder. The
+manifest records its checksum. The SDCs time the segment's netlist and SPEF
+with propagated clocks, since ``at_mean_arrival`` measures the registers'
+clock arrival. They are not meant for the Liberty models.
 
-.. list-table::
-   :header-rows: 1
+Outline and abutment
+--------------------
 
-   * - Edge
-     - Pins
-   * - west
-     - ``fab_*`` in the row of their tile, ``wr_*`` and ``reg_*`` at
-       mid-height, ``rst_n``, ``fabric_rst_n``, ``scan_en``, ``test_mode``,
-       ``scan_in`` near the south and ``scan_out`` near the north
-   * - south
-     - ``casc_in_data`` and ``casc_in_valid``, and ``clk`` and ``fabric_clk``
-       at the south-west corner
-   * - north
-     - ``casc_out_data`` and ``casc_out_valid``
-   * - east
-     - ``drv_*``, in the row of their driver
+The segments of a column are placed at a pitch of 640.512 um, with no gap,
+all in R0 and at the same x. The following rules hold at each boundary:
 
-The port budgets are listed in :doc:`specification`, section "Segment pins".
-The Liberty models carry the measured arcs.
+- The south margin (2.496 um) and the north margin (2.568 um) add up to one
+  channel between tiles, so the tile pitch of 80.064 um continues across the
+  boundary.
+- ``casc_out_*`` on the north edge lie at the x offsets of ``casc_in_*`` on
+  the south edge, on M5. The pin shapes of neighbours meet at the shared edge,
+  so the cascade connects by abutment without wire.
+- The M9 supply straps stop 0.261 um short of the south and north edges, so
+  the supplies of neighbours do not join by abutment. Each segment is fed from
+  its own bumps.
+- The LEF obstructs M1 to M9 over the whole outline. The chip routes nothing
+  across the segment and meets every signal at its edge pins.
+- The origin should lie on a multiple of 0.576 um in x and 0.192 um in y.
+  These are the least common multiples of the vertical (M1, M3, M5, M7) and
+  horizontal (M4, M6) track pitches, which the segment's own floorplan keeps
+  for its tiles, so the segment's pins stay on tracks that start at the
+  chip's origin.
 
-Stacked segments must follow these rules:
+At the bottom of a column ``casc_in_valid`` must be tied low. A cascade word
+whose valid bit is low counts as zero. At the top, ``casc_out_*`` may be left
+open.
 
-- The north edge of one segment abuts the south edge of the next, with no
-  gap and no offset in x.
-- ``casc_out_*`` on the north edge lie at the same x offsets as ``casc_in_*``
-  on the south edge, so the cascade pins of neighbours meet without wire.
-- The south and north margins are half a channel each, so the tile pitch of
-  H + c (65 um by the first estimate) holds across the boundary between
-  segments.
-- ``clk`` and ``fabric_clk`` touch the south edge at the south-west corner and
-  are open to routing from the west edge. The chip reaches them from the
-  west, because the south edge of every segment but the lowest is covered by
-  its neighbour.
-- At the bottom of a column, ``casc_in_valid`` is tied low. A cascade word
-  whose valid bit is low counts as zero. At the top, ``casc_out_*`` may be
-  left open.
+Pins
+----
 
-Clocking
---------
+The west edge carries the fabric operands and results in the row of their
+slice, and the write, register, reset and scan control pins at mid-height.
+The cascade runs south to north, and the ``drv_*`` pins of the row drivers
+sit on the east edge. ``scripts/pin_table.py`` writes the table below from
+the LEF in the views folder::
 
-``clk`` (1,111 ps) and ``fabric_clk`` (2,222 ps) are asynchronous. Every
-crossing between them is synchronized inside the segment, so the chip
-declares them as asynchronous clock groups and times no path between them.
+   python3 scripts/pin_table.py --lef build/dsp_segment/views/dsp_segment.lef \
+       --out doc/integration_pins.inc
 
-The insertion delay from each clock pin to any flop is at most 600 ps at SS.
-The measured insertion delay is in the Liberty models and is recorded in
-``runs/`` when measured.
+.. include:: integration_pins.inc
 
-The cascade budgets (555 ps out and 555 ps in) split the ``clk`` period
-between two abutted segments. All segments are the same macro, so equal
-arrival at their ``clk`` pins gives equal arrival at their cascade flops.
-The two-instance stack must close setup and hold across the cascade at SS
-and FF, and it is timed with both ``clk`` pins driven at the same arrival.
-Skew that the chip adds between the ``clk`` pins of neighbours comes out of
-the stack's slack, which is recorded in ``runs/`` when measured. The column
-clock should therefore reach neighbouring segments with matched arrival.
+The port budgets are given in :doc:`specification`, section "Segment pins".
 
-Power
------
+Clocks
+------
 
-The supply pins are the M9 straps of the segment's M8 and M9 mesh. The static
-IR analysis assumes package bumps on M9 with each rail on a 50 um pitch and a
-16 um pad. A chip that feeds the segment more sparsely must repeat the
-analysis. The drop is shared as 2% for the segment and 1% for each tile, 3%
-per rail in all, and the chip's drop to the bumps is not included.
+``clk`` and ``fabric_clk`` are asynchronous, and every crossing between them
+is synchronized inside the segment. The chip declares them as asynchronous
+clock groups and times no path between them. The segment closed with 33 ps
+setup and 8 ps hold uncertainty on ``clk`` and 67 ps and 8 ps on
+``fabric_clk``, so the chip's jitter at the pins must stay within these.
 
-Each buffer SRAM counts 3 mW (24 mW for the eight). The segment's power at
-the workload's activity is recorded in ``runs/`` when measured.
+Both clock pins sit at the south-west corner, ``clk`` on M6 and
+``fabric_clk`` on M4, each 0.384 um wide and touching both the south and the
+west edge. The south edge of every segment but the lowest faces the segment
+below, so the chip reaches both pins from the west, where M4 and M6 run
+straight onto them.
+
+The insertion delay from ``clk`` to the latest register is 582.8 ps at SS in
+flat timing of the routed segment, against the specification's 600 ps. The
+Liberty models contain the segment's own tree from the clock pins to the
+registers, so the chip balances its column tree to the segments' clock pins
+only.
+
+The ``fabric_clk`` pin in the current database is 0.288 um tall, which the
+deck rejects (M4.W.3). The floorplan now draws it 0.264 um tall, and the LEF
+will show this once the segment is rebuilt.
+
+Cascade timing
+--------------
+
+The cascade splits the ``clk`` period between the two abutted segments:
+
+- The launching segment leaves 555 ps of the period to the receiver
+  (``casc_out_*`` output delay of 555 ps).
+- The receiving segment captures ``casc_in_*`` that arrive up to 555 ps after
+  its clock edge (input delay of 555 ps).
+- The minimum delay is 0 ps on both sides, so hold rests on the padding
+  inside each tile between its ``casc_in`` pins and the capture flops.
+
+Both budgets count from the clock edge at the segment's own registers (the
+SDC takes the one nearest their mean arrival as its reference), not from the
+``clk`` pin. Every segment is the same macro, so neighbours whose ``clk`` pins
+see the same arrival also clock their cascade flops together. Any skew that the chip adds
+between the ``clk`` pins of neighbours comes out of the stack's margin.
+
+The two-instance stack on the Liberty models (``make segment-stack``) gives
++629.7 ps of cascade setup slack at SS and +118.9 ps of hold slack at FF,
+with both ``clk`` pins at the same arrival. The hold figure is optimistic,
+because the models' earliest clock-to-output on ``casc_out_*`` lies up to
+64.8 ps after that of flat timing at SS (see the last section). The column
+tree should therefore give neighbouring segments matched arrival.
+
+Supply and bumps
+----------------
+
+The supply pins are the M9 straps of the segment's M8 and M9 mesh, 13 for
+each rail, 1.6 um wide and 10.24 um apart. The static IR analysis assumes:
+
+- package bumps on M9 on a 50 um pitch for each rail, VDD at
+  (25 + 50 i, 25 + 50 j) um and VSS at (50 i, 50 j) um from the segment's
+  south-west corner, each with a 16 um pad,
+- that each pad feeds every M9 strap of its rail beneath it over the pad's
+  whole length (feed points every 2 um along the strap),
+- 3 mW for each buffer SRAM.
+
+The feed points are written by ``flow/dsp_segment/power_sources.tcl`` into
+the sign-off configuration. The static drop is shared as 2% for the segment
+and 1% for each tile, 3% per rail in all, and the chip's own drop to the
+bumps is not included.
+
+The segment's height is not a multiple of 50 um, so a bump array of that
+pitch cannot line up with every segment of a column the way it lines up with
+the analysed one. A chip whose bumps sit otherwise, or more sparsely, must
+repeat the analysis with its own feed points. With the assumed bumps, VDD
+drops 2.21% (worst at the SRAMs' supply pins on the west edge), above the
+segment's share, and VSS stays under 2%. The segment draws 166.4 mW at TT on
+the workload of the testbench, 24 mW of it the SRAM estimate.
 
 Resets
 ------
 
 ``rst_n`` resets the main domain and ``fabric_rst_n`` the fabric domain.
 Both are active low and may be asserted and released asynchronously, because
-each enters a synchronizer in its own domain. At power-up both must be
-asserted together, with both clocks running. Either may later be asserted
-alone. The minimum lengths and the effect of each reset are in
-:doc:`interface`, section "Resets".
+each enters a two-flop synchronizer in its own domain. At power-up both must
+be asserted together, with both clocks running, and either may later be
+asserted alone. Each must stay low for at least 4 edges of its own clock.
+The effect of each reset is given in :doc:`interface`, section "Resets".
+
+Scan
+----
+
+The segment has four chains on ``clk`` and one on ``fabric_clk``. In shift
+mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns, and in
+functional use both controls are 0. With ``test_mode`` at 1 the reset
+synchronizers pass ``rst_n`` and ``fabric_rst_n`` straight to the logic, so
+the tester controls reset in capture. Clock gates take their test enable from
+``scan_en``.
+
+Each main chain runs from its ``scan_in`` pin through the same chain of
+``u_tile[0]`` to ``u_tile[7]``, linked tile to tile as in the RTL, and then
+through the segment's own ``clk`` flops to its ``scan_out`` pin. The segment
+flops of a chain are taken from a stripe of every tile row. The chain runs
+down the east half of its stripes from the north and back up the west half to
+``scan_out`` at the north end of the west edge. Each tile ends its chains in
+a lockup latch, which opens on the falling edge, so the first segment flop
+after ``u_tile[7]`` has half a period of hold margin. No chain ends on the
+first stage of a synchronizer.
+
+The ``fabric_clk`` chain runs from ``scan_in[4]`` through the fabric
+domain's flops in bands that climb the segment, east in one band and west in
+the next, to ``scan_out[4]``. ``flow/dsp_segment/scan_stitch.tcl`` builds
+all five chains and writes their order to ``scan_chains.txt`` in the flow's
+reports.
+
+.. list-table:: Chains in the final database of the fourth sign-off run
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops per tile
+     - Segment flops
+     - Flops in all
+   * - 0
+     - ``clk``
+     - 799
+     - 1,384
+     - 7,776
+   * - 1
+     - ``clk``
+     - 799
+     - 1,392
+     - 7,784
+   * - 2
+     - ``clk``
+     - 799
+     - 1,392
+     - 7,784
+   * - 3
+     - ``clk``
+     - 800
+     - 1,392
+     - 7,792
+   * - 4
+     - ``fabric_clk``
+     -
+     - 186
+     - 186
+
+That database was stitched before the order above, with each row's segment
+flops ahead of its tile. The new stitch keeps the same flops in each chain,
+so the lengths hold, but a rebuilt database's own report is the reference.
+Every scan flop has an inverting output only, so a chain inverts once per
+flop. All five counts are even, so a chain unloads the values it was loaded
+with. ``scripts/scan_shift.py`` shifted through all five chains of the routed
+netlist of that run.
 
 Row driver
 ----------
 
 Each tile's notch holds a ``row_driver``, the fabric's clock-leaf and
 configuration-frame driver for that row. The segment treats it as a black
-box. Its LEF, Liberty and stub model serve only the segment's flow and
-checks. The fabric provides the driver itself, and its layout is merged at
-the chip level.
+box, and its views serve only the segment's flow and checks:
 
-The driver's signal pins run straight east to the segment's ``drv_*`` ports
-(``drv_cfg_in``, ``drv_leaf_in``, ``drv_cfg_out`` and ``drv_leaf_out``, four
-configuration bits and one leaf per row). These ports are not timed in the
-segment. The chip times them with the fabric's models of the driver.
+- ``views/row_driver.lef`` gives a 22.992 x 22.992 um footprint with ten M4
+  pins on its east edge, 0.48 um apart, VDD and VSS straps on M6, and
+  obstructions on M1 to M6. M7 and above are free, so the segment's M7 straps
+  drop onto its M6 straps.
+- ``views/row_driver_{ss,tt,ff}.lib`` give 0.8 fF on every input and no
+  timing arc.
+- ``models/row_driver.sv`` passes each input to its output for simulation,
+  and ``rtl/row_driver.sv`` is the synthesis stub with ports only.
 
-Scan
-----
+The drivers are placed in R0 at (104.208, 53.472 + 80.064 t) um for tile row
+t. Their pins run straight east to the ``drv_*`` ports (four configuration
+bits and one leaf per row), which are not timed in the segment. The chip
+times them with the fabric's own models of the driver, and merges its layout
+into the empty ``row_driver`` cells of the GDS. The real driver must keep the
+stand-in's footprint, its pin positions and its M6 strap positions, or the
+segment must be rebuilt on the real views.
 
-The segment has five scan chains:
+Reading the models
+------------------
 
-.. list-table::
-   :header-rows: 1
+The Liberty models describe the functional mode only, because they were
+written with the functional SDC. There is one library per corner, which is
+read for every check of that corner::
 
-   * - Chains
-     - Clock
-     - Path
-   * - 0 to 3
-     - ``clk``
-     - through all eight tiles, south to north
-   * - 4
-     - ``fabric_clk``
-     - the fabric domain
+   read_lef dsp_segment.lef
+   define_corners ss tt ff
+   read_liberty -corner ss dsp_segment_ss.lib
+   read_liberty -corner tt dsp_segment_tt.lib
+   read_liberty -corner ff dsp_segment_ff.lib
 
-- ``scan_en`` selects shift, and ``test_mode`` is 1 during test. Both are 0
-  in functional use.
-- Shift runs at 100 MHz on both clocks.
-- Each tile's ``scan_out`` has a lockup latch. Clock gates take their test
-  enable from ``scan_en``.
-- The chain lengths are recorded in ``runs/`` when measured.
+If a corner comes as an early and a late library, the manifest lists both
+and they are read with ``read_liberty -min`` and ``-max`` for that corner.
+The segment itself is closed for setup at SS and for hold at SS and FF.
+Shift-mode timing at the boundary uses the netlist, the SPEF and
+``dsp_segment_shift.sdc``.
+
+Estimates and open items
+------------------------
+
+These figures rest on estimates or stand in ``signoff/pending``:
+
+- The buffer SRAM has a typical Liberty view only, which serves every
+  corner. The SDCs derate its delays by 10% either way, so every SS and FF
+  figure through an SRAM is an estimate, as is its 3 mW of power. The SRAM
+  has no layout in the kit.
+- The row driver's views are our own stand-in, as described above.
+- The Liberty models differ from flat timing of the routed segment by more
+  than the specification's 10 ps on 110 items. Early clock-to-output is up to
+  105.5 ps late in the models (``fab_result``, SS) and 64.8 ps on
+  ``casc_out_*`` (SS), because the model holds one table taken from the latest
+  path, so hold checks of a receiving block on the models are optimistic by
+  up to that much. Late clock-to-output differs by up to 48.1 ps and setup by
+  up to 15.8 ps.
+- Flat timing of the routed segment misses hold at FF by 7.3 ps on tile input
+  registers fed from segment ports, and the segment's own registers lie up to
+  65.7 ps (SS) from the tiles' mean arrival, against 30 ps.
+- The static drop on VDD (2.21%) exceeds the segment's 2% share, and the
+  bump plan is an assumption of ours, not the chip's.
+- DRC fails on the ``fabric_clk`` pin (M4.W.3), which the floorplan now
+  fixes.
