@@ -11,9 +11,9 @@ set corner $::env(TILE_CORNER)
 if {[string index $stage 0] < 4} {
     error "$stage has no clock tree"
 }
-# The functional SDC drives clk as the segment's tile tap does.
-set ::env(TILE_SDC) [file join $::env(TILE_FLOW) dsp_tile_func.sdc]
 tile_load_corner $corner $stage
+# In the segment, clk is driven by a BUFx24 tile tap, not by the SDC's port driver.
+set_driving_cell -lib_cell BUFx24_ASAP7_75t_L -pin Y [get_ports clk]
 
 # LATENCIES
 # Each register's latency is the midpoint of its early and late arrival, as
