@@ -171,3 +171,15 @@ specification reaches the two in control logic (a read that escapes at A1
 is cleared at the next edge of a reset of at least four edges, and a read
 never changes the accumulator), as a 400,000-cycle comparison of the tile
 against each mutant showed.
+
+Empty region between the bands
+-------------------------------
+
+The routed picture shows a strip east of about x = 64 um, around the band
+boundary at mid-height, that holds only filler cells. Global placement pulls
+each slice towards its own cascade rows and the west port strip, so neither
+band fills its east end at the boundary. Read off the picture, the strip is
+about 24 um wide and 5 um tall, some 120 um2 or 1.7% of the core outside the
+notch. We note it as area that a later tile revision can recover (a smaller
+outline or a boundary that follows the placement), and leave the signed-off
+tile as it is.

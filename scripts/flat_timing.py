@@ -16,7 +16,7 @@ TILE_RESULTS = ROOT / "build" / "dsp_tile" / "results" / "asap7" / "dsp_tile" / 
 SEGMENT_RESULTS = ROOT / "build" / "dsp_segment" / "results" / "asap7" / "dsp_segment" / "base"
 
 LIMITS = {
-    "segment": {"insertion": 600.0, "skew": 100.0, "window": 30.0, "offset": 30.0},
+    "segment": {"insertion": 600.0, "skew": 100.0, "window": 30.0, "offset": 30.0, "tile_pins": 300.0, "tile_share": 250.0},
     "tile": {"insertion": 250.0, "skew": 100.0, "window": 20.0, "offset": 30.0},
 }
 
@@ -99,6 +99,8 @@ def expected(level, checks, judge_insertion):
                 names.append(f"{clock}_insertion")
         if level == "segment":
             names.append("clk_register_offset")
+            if judge_insertion:
+                names += ["tile_clock_pins", "tile_clock_share"]
         names.append("cascade_window")
     return names
 
@@ -137,6 +139,9 @@ def run(args, libraries, corner, mode, checks, judge_insertion):
                        FLAT_SKEW_LIMIT=str(limits["skew"] if args.skew_limit is None else args.skew_limit),
                        FLAT_WINDOW_LIMIT=str(limits["window"] if args.window_limit is None else args.window_limit),
                        FLAT_OFFSET_LIMIT=str(limits["offset"] if args.offset_limit is None else args.offset_limit),
+                       FLAT_CLOCK_DRIVER=args.clock_driver,
+                       FLAT_TILE_PIN_LIMIT=str(limits.get("tile_pins", 0.0)),
+                       FLAT_TILE_SHARE_LIMIT=str(limits.get("tile_share", 0.0)),
                        **extra)
     log = folder / f"{label}.log"
     with open(log, "w") as out:
@@ -235,6 +240,8 @@ def main():
     parser.add_argument("--offset-limit", type=float,
                         help="ps; segment registers from the tiles' mean register arrival, 30")
     parser.add_argument("--window-limit", type=float, help="ps; 30 for the segment, 20 for the tile")
+    parser.add_argument("--clock-driver", default="BUFx24_ASAP7_75t_L",
+                        help="cell on the tile's clk pin when the tile is timed alone: the segment's tile tap")
     parser.add_argument("--hold-list", type=Path,
                         help="writes the pins to repair for hold instead of judging; segment level only")
     parser.add_argument("--hold-margin", type=float, default=10.0, help="ps, for --hold-list")

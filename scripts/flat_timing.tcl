@@ -116,6 +116,10 @@ elapsed parasitics
 set ::clock_tree_built 1
 read_sdc [setting SDC]
 set_propagated_clock [all_clocks]
+# A tile alone gets the driver that its clk pin has in the segment.
+if {$level eq "tile"} {
+    set_driving_cell -lib_cell [setting CLOCK_DRIVER] -pin Y [get_ports clk]
+}
 elapsed constraints
 
 # ANNOTATION
@@ -390,6 +394,61 @@ if {"clock" in $checks} {
         }
     }
     elapsed arrivals
+}
+
+# CLOCK BUDGETS OF THE LEVELS
+# The segment's share ends at each tile's clk pin, read at the cells that the
+# pin drives inside the tile, and the tile's share runs from there to the
+# tile's latest register.
+proc tile_pin_arrival {tile} {
+    set prefix [get_full_name $tile]/
+    set port [sta::find_pin ${prefix}clk]
+    if {$port eq "NULL"} {
+        error "${prefix}clk not found"
+    }
+    set latest ""
+    set connected [$port connected_pin_iterator]
+    while {[$connected has_next]} {
+        set other [$connected next]
+        if {[$other is_hierarchical] || ![$other is_load]
+            || ![string equal -length [string length $prefix] $prefix [get_full_name $other]]} {
+            continue
+        }
+        set found [::clock_arrival::at_vertex [lindex [$other vertices] 0] rise 1]
+        if {![dict exists $found clk]} {
+            continue
+        }
+        set arrival [sta::time_sta_ui [lindex [dict values [dict get $found clk]] 0]]
+        set latest [expr {$latest eq "" ? $arrival : max($latest, $arrival)}]
+    }
+    $connected finish
+    if {$latest eq ""} {
+        error "${prefix}clk drives no clocked cell inside the tile"
+    }
+    return $latest
+}
+
+if {"clock" in $checks && [info exists clk_registers] && [llength $tiles]} {
+    set pins_latest 0.0
+    set share 0.0
+    foreach tile $tiles {
+        set arrival [tile_pin_arrival $tile]
+        set pins_latest [expr {max($pins_latest, $arrival)}]
+        set prefix [get_full_name $tile]/
+        dict for {pin latency} $clk_registers {
+            if {[string equal -length [string length $prefix] $prefix [get_full_name $pin]]} {
+                set share [expr {max($share, $latency - $arrival)}]
+            }
+        }
+    }
+    if {[setting JUDGE_INSERTION]} {
+        check tile_clock_pins $pins_latest <= [setting TILE_PIN_LIMIT]
+        check tile_clock_share $share <= [setting TILE_SHARE_LIMIT]
+    } else {
+        figure tile_clock_pins $pins_latest
+        figure tile_clock_share $share
+    }
+    elapsed budgets
 }
 
 # CASCADE FLOPS

@@ -11,23 +11,22 @@ SEGMENT_RESULTS=build/dsp_segment/results/asap7/dsp_segment/base
 SEGMENT_REPORTS=build/dsp_segment/reports/asap7/dsp_segment/base
 OPENROAD_PYTHON="openroad -python -exit -no_splash"
 
-passed=0
-failed=0
-failures=()
+STEPS=build/signoff_logs/steps
+rm -rf "$STEPS"
+mkdir -p "$STEPS"
 
+# Each step leaves its log and exit code in $STEPS, so that steps can run side
+# by side and are counted at the end.
 step() {
     local name=$1
     shift
-    echo "=== $name"
     local start=$SECONDS
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== $name: pass ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "=== $name: FAIL ($((SECONDS - start)) s)"
-    fi
+    echo "=== $name: start"
+    "$@" > "$STEPS/$name.log" 2>&1
+    local code=$?
+    echo "$code" > "$STEPS/$name.rc"
+    echo "=== $name: $([ "$code" -eq 0 ] && echo pass || echo FAIL) ($((SECONDS - start)) s)"
+    tail -n 3 "$STEPS/$name.log" | sed "s/^/    $name | /"
 }
 
 # Exit 0 also comes with SIGNOFF OPEN and PARTIAL, so the verdict line is read.
@@ -38,16 +37,15 @@ signed_off() {
     [ "${PIPESTATUS[0]}" -eq 0 ] && grep -Eq '^SIGNOFF PASS' "$log"
 }
 
-mkdir -p build/signoff_logs
-
 # TILE
 step tile-flow make tile-place
 step tile-final make --no-print-directory -f flow/dsp_tile/tile.mk tile-final
 step tile-views make --no-print-directory -f flow/dsp_tile/tile.mk tile-views TILE_STAGE=6_final
 step tile-clock make --no-print-directory -f flow/dsp_tile/tile.mk tile-clock TILE_STAGE=6_final
-step tile-signoff signed_off build/signoff_logs/dsp_tile.log signoff run signoff/dsp_tile.toml -j "$JOBS" --record
 
 # SEGMENT
+# The tile's sign-off runs beside the segment's flow, which reads only the tile's views.
+step tile-signoff signed_off build/signoff_logs/dsp_tile.log signoff run signoff/dsp_tile.toml -j 4 --record &
 step segment-flow make segment-final TILE_VIEW_STAGE=6_final
 # The committed bump feed points must match the grid that was built.
 power_sources_current() {
@@ -55,24 +53,42 @@ power_sources_current() {
         diff build/power_sources.toml signoff/dsp_segment.sources.toml
 }
 step power-sources power_sources_current
-step segment-signoff signed_off build/signoff_logs/dsp_segment.log signoff run signoff/dsp_segment.toml -j "$JOBS" --record
+wait
 
-# PROJECT SCRIPTS
-step tile-floorplan $OPENROAD_PYTHON scripts/check_floorplan.py --level tile --stage final --odb $TILE_RESULTS/6_final.odb --config flow/dsp_tile/config.mk
-step segment-floorplan $OPENROAD_PYTHON scripts/check_floorplan.py --level segment --stage final --odb $SEGMENT_RESULTS/6_final.odb --config flow/dsp_segment/config.mk
-step tile-flat-clocks python3 scripts/flat_timing.py --level tile --jobs "$JOBS" --out build/flat_timing
-step segment-flat-timing python3 scripts/flat_timing.py --level segment --jobs "$JOBS" --out build/flat_timing
-step tile-scan-shift python3 scripts/scan_shift.py --work build/sims/scan_tile --design dsp_tile $TILE_RESULTS/6_final.v $TILE_REPORTS/scan_chains.txt
-step segment-scan-shift python3 scripts/scan_shift.py --work build/sims/scan_segment --design dsp_segment $SEGMENT_RESULTS/6_final.v $SEGMENT_REPORTS/scan_chains.txt --design dsp_tile build/dsp_tile/views/dsp_tile.v build/dsp_tile/views/scan_chains.txt --model models/fakeregfile_128x64.sv --model models/row_driver.sv
-step four-state-rtl python3 scripts/four_state.py --work build/sims/four_state_rtl
-step four-state-netlist python3 scripts/four_state.py --work build/sims/four_state_netlist --netlist $SEGMENT_RESULTS/1_2_yosys.v --netlist build/dsp_tile/views/dsp_tile.v
-step segment-views make segment-views
-step segment-stack make segment-stack JOBS="$JOBS"
-step segment-views-flat make segment-views-flat JOBS="$JOBS"
-step vt-mix $OPENROAD_PYTHON scripts/check_vt_mix.py --tile $TILE_RESULTS/6_final.odb --segment $SEGMENT_RESULTS/6_final.odb
+# SEGMENT SIGN-OFF AND PROJECT SCRIPTS
+# Four groups side by side, about twelve cores in all.
+step segment-signoff signed_off build/signoff_logs/dsp_segment.log signoff run signoff/dsp_segment.toml -j "$JOBS" --record &
+(
+    step segment-flat-timing python3 scripts/flat_timing.py --level segment --jobs 3 --out build/flat_timing
+    step tile-flat-clocks python3 scripts/flat_timing.py --level tile --jobs 3 --out build/flat_timing
+    step tile-floorplan $OPENROAD_PYTHON scripts/check_floorplan.py --level tile --stage final --odb $TILE_RESULTS/6_final.odb --config flow/dsp_tile/config.mk
+    step segment-floorplan $OPENROAD_PYTHON scripts/check_floorplan.py --level segment --stage final --odb $SEGMENT_RESULTS/6_final.odb --config flow/dsp_segment/config.mk
+    step vt-mix $OPENROAD_PYTHON scripts/check_vt_mix.py --tile $TILE_RESULTS/6_final.odb --segment $SEGMENT_RESULTS/6_final.odb
+) &
+(
+    step segment-scan-shift python3 scripts/scan_shift.py --work build/sims/scan_segment --design dsp_segment $SEGMENT_RESULTS/6_final.v $SEGMENT_REPORTS/scan_chains.txt --design dsp_tile build/dsp_tile/views/dsp_tile.v build/dsp_tile/views/scan_chains.txt --model models/fakeregfile_128x64.sv --model models/row_driver.sv
+) &
+(
+    step tile-scan-shift python3 scripts/scan_shift.py --work build/sims/scan_tile --design dsp_tile $TILE_RESULTS/6_final.v $TILE_REPORTS/scan_chains.txt
+    step four-state-rtl python3 scripts/four_state.py --work build/sims/four_state_rtl
+    step four-state-netlist python3 scripts/four_state.py --work build/sims/four_state_netlist --netlist $SEGMENT_RESULTS/1_2_yosys.v --netlist build/dsp_tile/views/dsp_tile.v
+    step segment-views make segment-views
+    step segment-stack make segment-stack JOBS=2
+    step segment-views-flat make segment-views-flat JOBS=2
+) &
+wait
 
-for name in "${failures[@]}"; do
-    echo "failed: $name"
+# COUNT
+passed=0
+failed=0
+for result in "$STEPS"/*.rc; do
+    name=$(basename "$result" .rc)
+    if [ "$(cat "$result")" -eq 0 ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        echo "failed: $name (log $STEPS/$name.log)"
+    fi
 done
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
