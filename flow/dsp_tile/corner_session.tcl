@@ -35,16 +35,19 @@ proc tile_load_corner {corner stage {drivers 1}} {
     }
 
     # The views leave out the input drivers, because write_timing_model
-    # counts the clock pin's driving cell into every arc.
-    if {!$drivers} {
-        rename ::set_driving_cell ::tile_set_driving_cell
-        proc ::set_driving_cell {args} {}
+    # counts the clock pin's driving cell into every arc. They leave out the
+    # port delays as well, which the model does not use, so that the views can
+    # set their own without replacing a delay that has a reference pin.
+    set skipped [expr {$drivers ? {} : {set_driving_cell set_input_delay set_output_delay}}]
+    foreach command $skipped {
+        rename ::$command ::tile_$command
+        proc ::$command {args} {}
     }
     set ::clock_tree_built [expr {$number >= 4}]
     read_sdc $::env(TILE_SDC)
-    if {!$drivers} {
-        rename ::set_driving_cell {}
-        rename ::tile_set_driving_cell ::set_driving_cell
+    foreach command $skipped {
+        rename ::$command {}
+        rename ::tile_$command ::$command
     }
     if {$number >= 4} {
         set_propagated_clock [all_clocks]

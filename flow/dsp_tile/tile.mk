@@ -15,7 +15,7 @@ TILE_CORNERS := ss tt ff
 # Stage reported by tile-report and tile-clock, and source of tile-views.
 TILE_STAGE ?= 6_final
 
-.PHONY: tile-cts tile-grt tile-route tile-final tile-report tile-clock tile-views tile-views-check
+.PHONY: tile-cts tile-grt tile-route tile-final tile-report tile-clock tile-views tile-views-check tile-views-flat
 
 # STAGES
 tile-cts:
@@ -41,8 +41,8 @@ tile-clock:
 
 # VIEWS
 # Each corner's Liberty comes from a session of its own. The views are written
-# again only when the source database's content has changed.
-TILE_VIEW_SOURCE = $(TILE_STAGE) $(shell sha256sum $(TILE_RESULTS)/$(TILE_STAGE).odb 2>/dev/null | cut -d' ' -f1)
+# again only when the source database's or the writer's content has changed.
+TILE_VIEW_SOURCE = $(TILE_STAGE) $(shell sha256sum $(TILE_RESULTS)/$(TILE_STAGE).odb 2>/dev/null | cut -d' ' -f1) $(shell cat flow/dsp_tile/write_views.tcl flow/dsp_tile/corner_session.tcl | sha256sum | cut -c1-16)
 
 tile-views:
 	@if [ -f $(TILE_VIEWS)/SOURCE.txt ] && [ "$$(cat $(TILE_VIEWS)/SOURCE.txt)" = "$(TILE_VIEW_SOURCE)" ]; then \
@@ -60,3 +60,7 @@ tile-views:
 
 tile-views-check:
 	python3 flow/dsp_tile/check_views.py --views $(TILE_VIEWS) --stage $(TILE_STAGE)
+
+# Compares the views with flat timing of the routed segment at each tile's pins.
+tile-views-flat:
+	python3 scripts/check_tile_views_flat.py --views $(TILE_VIEWS) --out $(CURDIR)/build/check_tile_views_flat

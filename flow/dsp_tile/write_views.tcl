@@ -18,7 +18,108 @@ tile_load_corner $corner $stage 0
 # The source latency stays out of the model, so the segment adds only its own
 # tree up to the tile's clock pin.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name dsp_tile_$corner [file join $views dsp_tile_$corner.lib]
+
+# The pins get the slews that the segment's nets give them in place, instead
+# of the ideal edges of undriven ports. Each port group takes the fastest and
+# the slowest slew seen at its pins' nearest loads in flat timing of the
+# routed segment (ps), the fastest for hold and the slowest for setup, so the
+# one scalar constraint of a pin holds for every instance. The clock's slew
+# alone moves the register latency by 2 to 3 ps at FF.
+set slews [dict get {
+    ss {clk {18 18} casc_* {9 15} fab_* {12 75} feed_* {17 81} cfg_* {29 191} rst_n {71 223} scan_in* {11 215} scan_en {63 183}}
+    tt {clk {14 14} casc_* {6 10} fab_* {7 50} feed_* {12 51} cfg_* {19 125} rst_n {60 179} scan_in* {7 148} scan_en {53 128}}
+    ff {clk {12 12} casc_* {5 8} fab_* {5 38} feed_* {9 37} cfg_* {14 90} rst_n {46 159} scan_in* {6 114} scan_en {49 102}}
+} $corner]
+dict for {pattern range} $slews {
+    lassign $range fastest slowest
+    set_input_transition -min $fastest [get_ports $pattern]
+    set_input_transition -max $slowest [get_ports $pattern]
+}
+set clock_port [get_ports clk]
+set data_ports [lsearch -all -inline -not -exact [get_ports -filter "direction == input"] $clock_port]
+
+set liberty [file join $views dsp_tile_$corner.lib]
+write_timing_model -library_name dsp_tile_$corner $liberty
+
+# DERATED CONSTRAINTS
+# write_timing_model sets the derates aside while it works, and the segment
+# does not derate a cell's checks, so the tile's own OCV would be lost from
+# the setup and hold arcs (10 ps of hold at FF). Each arc is found again from
+# the slack of an input delay of zero on the pin, with the derates and then
+# without them. The underated values must equal the model's, which shows that
+# both measure the same paths, and the derated ones replace them.
+foreach clock [all_clocks] {
+    set_clock_uncertainty -setup 0 $clock
+    set_clock_uncertainty -hold 0 $clock
+}
+set_input_delay 0 -clock clk $data_ports
+set period [get_property [get_clocks clk] period]
+
+proc input_constraints {ports period} {
+    set found {}
+    foreach port $ports {
+        set pin [sta::get_port_pin $port]
+        foreach edge {rise fall} {
+            foreach {kind side} {setup max hold min} {
+                set slack [get_property $pin slack_${side}_$edge]
+                if {[string is double -strict $slack] && abs($slack) < 1e6} {
+                    dict set found [get_full_name $port] $kind $edge \
+                        [expr {$kind eq "setup" ? $period - $slack : -$slack}]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set derated [input_constraints $data_ports $period]
+unset_timing_derate
+set underated [input_constraints $data_ports $period]
+
+set file [open $liberty]
+set lines [split [read $file] "\n"]
+close $file
+set port ""
+set kind ""
+set edge ""
+set replaced 0
+set done {}
+set kept {}
+foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> port]} {
+        set kind ""
+    } elseif {[regexp {^\s*timing_type : (setup|hold)_rising;} $line -> kind]} {
+    } elseif {[regexp {^\s*timing_type : } $line]} {
+        set kind ""
+    } elseif {[regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> edge]} {
+    } elseif {$kind ne "" && [regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head value tail]} {
+        if {![dict exists $underated $port $kind $edge] || ![dict exists $derated $port $kind $edge]} {
+            error "$port $kind $edge: the model has an arc that no input delay reaches"
+        }
+        set check [dict get $underated $port $kind $edge]
+        if {abs($check - $value) > 0.01} {
+            error "$port $kind $edge: the model gives $value ps, the input delay $check ps"
+        }
+        set line [format {%s%.5f%s} $head [dict get $derated $port $kind $edge] $tail]
+        dict set done $port $kind $edge 1
+        incr replaced
+    }
+    lappend kept $line
+}
+# A pin that reaches only checks the model leaves out (test_mode) is listed.
+dict for {port kinds} $underated {
+    dict for {kind edges} $kinds {
+        foreach edge [dict keys $edges] {
+            if {![dict exists $done $port $kind $edge]} {
+                puts "no $kind $edge arc in the model for $port, which reaches a check"
+            }
+        }
+    }
+}
+set file [open $liberty w]
+puts -nonewline $file [join $kept "\n"]
+close $file
+puts "derated $replaced setup and hold constraints"
 
 # The slow session also writes the netlist, the abstract and the black box,
 # which do not depend on the corner.
