@@ -57,11 +57,13 @@ define_pdn_grid -name tiles -macro -cells {dsp_tile row_driver} -voltage_domains
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # The SRAMs' supply pins are M4 bars at a 0.768 um pitch. Each SRAM draws about 4 mA, which the core grid's 0.12 um
-# M5 straps carried with 2.21% of static drop at its pins. Six M5 pairs and a dense M6 mesh over it take the current
-# to the M7 straps. The M5 pairs stop 1.5 um short of the pin edge, so that the router keeps its access to the pins.
+# M5 straps carried with 2.21% of static drop at its pins. Six M5 pairs and an M6 mesh over it take the current to the
+# M7 straps. The M5 pairs stop 1.5 um short of the pin edge, so that the router keeps its access to the pins. The fabric
+# ports cross the SRAMs on M6, so the mesh takes a sixth of the M6 tracks there: at a third, global routing overflowed
+# on M6 over the SRAM of row 3.
 define_pdn_grid -name srams -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid srams -layer M5 -width 0.312 -spacing 0.096 -pitch 1.152 -offset 0.3 -number_of_straps 6
-add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 1.536 -offset 0.4
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 4.608 -offset 0.4
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
