@@ -83,7 +83,7 @@ SEGMENT_STAGES = 1=$(call SEGMENT_FILES,$(SEGMENT_RTL) rtl/row_driver.sv models/
                  2=$(call SEGMENT_FILES,flow/dsp_segment/outline.py flow/dsp_segment/scan_swap.tcl flow/dsp_segment/floorplan.tcl flow/dsp_segment/pdn.tcl flow/dsp_segment/pdn_check.tcl) \
                  3=$(call SEGMENT_FILES,flow/dsp_segment/global_place_setup.tcl flow/dsp_segment/global_place_finish.tcl flow/dsp_segment/scan_stitch.tcl build/dsp_tile/views/scan_chains.txt) \
                  4=$(call SEGMENT_FILES,flow/dsp_segment/clock_*.tcl flow/dsp_segment/post_cts.tcl) \
-                 5=$(call SEGMENT_FILES,flow/dsp_segment/eco_hold*.tcl) \
+                 5=$(call SEGMENT_FILES,flow/dsp_segment/eco_hold*.tcl scripts/flat_timing.py scripts/flat_timing.tcl) \
                  6=$(call SEGMENT_FILES,flow/dsp_segment/final_report_setup.tcl $(wildcard build/dsp_tile/views/dsp_tile.gds))
 
 .PHONY: segment-guard segment-place segment-final
@@ -101,11 +101,15 @@ segment-final: segment-guard
 	$(ORFS) DESIGN_CONFIG=$(SEGMENT_CONFIG) finish
 
 # HAND-OFF VIEWS
-# One session per corner. The slow corner runs last, because it writes
-# SOURCE.txt, which marks a complete set.
+# The Liberty models come from one flat OpenSTA session per corner, run side by
+# side, and the other views from one OpenROAD session after them, which writes
+# SOURCE.txt last to mark a complete set.
 SEGMENT_VIEWS ?= $(CURDIR)/build/dsp_segment/views
+SEGMENT_VIEW_WORK ?= $(CURDIR)/build/dsp_segment/views_work
 SEGMENT_VIEW_STAGE ?= 6_final
 SEGMENT_VIEW_SOURCE = $(SEGMENT_VIEW_STAGE) $(shell sha256sum $(SEGMENT_RESULTS)/$(SEGMENT_VIEW_STAGE).odb 2>/dev/null | cut -d' ' -f1)
+SEGMENT_STACK_OUT ?= build/stack_check
+SEGMENT_VIEWS_FLAT_OUT ?= build/check_views_flat
 
 .PHONY: segment-views segment-stack segment-views-flat
 
@@ -113,18 +117,39 @@ segment-views:
 	@if [ -f $(SEGMENT_VIEWS)/SOURCE.txt ] && [ "$$(cat $(SEGMENT_VIEWS)/SOURCE.txt)" = "$(SEGMENT_VIEW_SOURCE)" ]; then \
 		echo "segment views are up to date with $(SEGMENT_VIEW_STAGE)"; \
 	else \
-		set -e; rm -rf $(SEGMENT_VIEWS); \
-		for corner in tt ff ss; do \
+		set -e; rm -rf $(SEGMENT_VIEWS); mkdir -p $(SEGMENT_VIEWS) $(SEGMENT_VIEW_WORK); \
+		for corner in ss tt ff; do \
 			SEGMENT_STAGE=$(SEGMENT_VIEW_STAGE) SEGMENT_CORNER=$$corner SEGMENT_VIEWS=$(SEGMENT_VIEWS) SEGMENT_RESULTS=$(CURDIR)/$(SEGMENT_RESULTS) \
-				$(ORFS) DESIGN_CONFIG=$(SEGMENT_CONFIG) run RUN_SCRIPT=$(CURDIR)/flow/dsp_segment/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner; \
+			SEGMENT_TILE_RESULTS=$(CURDIR)/$(TILE_RESULTS) SEGMENT_VIEW_WORK=$(SEGMENT_VIEW_WORK) \
+				sta -no_init -no_splash -threads 1 -exit flow/dsp_segment/write_views.tcl > $(SEGMENT_VIEW_WORK)/views_$$corner.log 2>&1 & \
+			pids="$$pids $$!"; \
 		done; \
+		for pid in $$pids; do wait $$pid || failed=1; done; \
+		for corner in ss tt ff; do \
+			grep -q '^SESSION END' $(SEGMENT_VIEW_WORK)/views_$$corner.log || { echo "the $$corner model session failed, see $(SEGMENT_VIEW_WORK)/views_$$corner.log"; failed=1; }; \
+		done; \
+		[ -z "$$failed" ]; \
+		SEGMENT_STAGE=$(SEGMENT_VIEW_STAGE) SEGMENT_VIEWS=$(SEGMENT_VIEWS) SEGMENT_RESULTS=$(CURDIR)/$(SEGMENT_RESULTS) \
+			$(ORFS) DESIGN_CONFIG=$(SEGMENT_CONFIG) run RUN_SCRIPT=$(CURDIR)/flow/dsp_segment/write_views.tcl RUN_LOG_NAME_STEM=views; \
+		[ -f $(SEGMENT_VIEWS)/SOURCE.txt ]; \
 	fi
 
 segment-stack: segment-views
-	$(PYTHON) scripts/stack_check.py --views build/dsp_segment/views --out build/stack_check
+	$(PYTHON) scripts/stack_check.py --views $(SEGMENT_VIEWS) --out $(SEGMENT_STACK_OUT)
 
 segment-views-flat: segment-views
-	$(PYTHON) scripts/check_views_flat.py --views build/dsp_segment/views --jobs $(JOBS) --out build/check_views_flat
+	$(PYTHON) scripts/check_views_flat.py --views $(SEGMENT_VIEWS) --jobs $(JOBS) --out $(SEGMENT_VIEWS_FLAT_OUT)
 
 segment-early: segment-synth
 	signoff run signoff/dsp_segment.toml --early $(SEGMENT_RESULTS)/1_2_yosys.v -j $(JOBS) --out build/signoff_only/segment_early
+
+# HAND-OFF
+# Besides the checksums, the manifest says whether the database was built from
+# this checkout's flow inputs, stage by stage.
+HANDOFF ?= $(CURDIR)/build/handoff
+
+.PHONY: handoff
+
+handoff: segment-views
+	$(PYTHON) scripts/handoff.py --results $(SEGMENT_RESULTS) --stage 6_final --views $(SEGMENT_VIEWS) --flow flow/dsp_segment \
+		--out $(HANDOFF) --stage-record build/dsp_segment/stage_inputs.json $(SEGMENT_STAGES)

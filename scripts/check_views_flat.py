@@ -66,15 +66,25 @@ def read_table(path):
         words = line.split()
         if words[0] == "CLOCK" and len(words) == 6:
             clocks[words[1]] = {"period": float(words[3]), "max": float(words[4]), "min": float(words[5])}
-        elif words[0] == "PORT" and len(words) == 11:
-            values = [number(word) for word in words[3:]]
-            ports[words[1]] = {"direction": words[2], "arrival": values[0:4], "slack": values[4:8]}
+        elif words[0] == "PORT" and len(words) == 12:
+            values = [number(word) for word in words[3:11]]
+            ports[words[1]] = {"direction": words[2], "arrival": values[0:4], "slack": values[4:8], "note": words[11]}
         else:
             raise ValueError(f"{path}: unread line '{line}'")
     for clock in CLOCKS:
         if clock not in clocks:
             raise ValueError(f"{path}: no clock {clock}")
     return clocks, ports
+
+
+def unread(entry):
+    """Why an input reaches no timing check, or None when it reaches one."""
+    if entry["direction"] != "input" or entry["note"] == "-":
+        return None
+    endpoints, value = entry["note"].split(":")
+    if int(endpoints):
+        return None
+    return f"held at {value} by the functional mode" if value in ("0", "1") else "reaches no timing check"
 
 
 def arcs(clocks, ports):
@@ -91,6 +101,8 @@ def arcs(clocks, ports):
         if group is None:
             raise ValueError(f"port {port} is in no group")
         clock = clocks[clock_name]
+        if unread(entry):
+            continue
         arrival = entry["arrival"]
         slack = entry["slack"]
         for index, edge in enumerate(("rise", "fall")):
@@ -113,6 +125,8 @@ def session(args, corner, side, libraries, folder):
     environment = dict(os.environ,
                        VIEWS_SIDE=side,
                        VIEWS_LIBERTY=" ".join(str(path) for path in libraries),
+                       VIEWS_EARLY=str(args.views / f"dsp_segment_{corner}_early.lib"),
+                       VIEWS_LATE=str(args.views / f"dsp_segment_{corner}_late.lib"),
                        VIEWS_SDC=str(args.sdc),
                        VIEWS_TABLE=str(table),
                        VIEWS_WRAPPER=str(folder / "wrapper.v"),
@@ -134,44 +148,54 @@ def session(args, corner, side, libraries, folder):
     return table, log
 
 
-def compare(corner, model, flat):
-    """Prints the worst difference of each group and kind of arc, and returns the failure count."""
+def compare(corner, model, flat, summary):
+    """Prints each group and kind of arc with its count beyond the limit, and returns the failure count."""
     failed = 0
-    worst = {}
+    found = {}
+    one_sided = {}
     for key in sorted(set(model) | set(flat)):
         port, quantity = key
         group, _ = group_of(port)
         if key not in model or key not in flat:
-            failed += 1
             where = "flat timing" if key not in model else "the model"
-            print(f"{corner:3} FAIL  {group:15} {port} {quantity}: only {where} has it")
+            one_sided.setdefault((group, where), []).append(f"{port} {quantity}")
             continue
         kind = quantity.split("_")[0]
-        difference = model[key] - flat[key]
-        entry = worst.setdefault((group, kind), [0, None])
-        entry[0] += 1
-        if entry[1] is None or abs(difference) > abs(entry[1][0]):
-            entry[1] = (difference, port, quantity, model[key], flat[key])
+        found.setdefault((group, kind), []).append((model[key] - flat[key], port, quantity, model[key], flat[key]))
+    for (group, where), items in sorted(one_sided.items()):
+        failed += len(items)
+        summary.append((corner, group, f"only in {where}", len(items), len(items), None))
+        print(f"{corner:3} FAIL  {group:15} {len(items)} arcs only in {where}: {', '.join(items[:4])}{' ...' if len(items) > 4 else ''}")
     for group in dict.fromkeys(name for name, _, _ in GROUPS):
-        kinds = [kind for kind in KINDS if (group, kind) in worst]
+        kinds = [kind for kind in KINDS if (group, kind) in found]
         if not kinds:
             failed += group in TIMED
             print(f"{corner:3} {'FAIL' if group in TIMED else '':5} {group:15} no arc on either side")
         for kind in kinds:
-            count, (difference, port, quantity, model_value, flat_value) = worst[group, kind]
-            verdict = "PASS" if abs(difference) <= LIMIT else "FAIL"
-            failed += verdict == "FAIL"
-            print(f"{corner:3} {verdict:5} {group:15} {kind:5} {difference:+7.1f} ps (|d| <= {LIMIT:g}) at {port} {quantity}: "
-                  f"model {model_value:.1f}, flat {flat_value:.1f}, {count} arcs")
+            items = found[group, kind]
+            over = [item for item in items if abs(item[0]) > LIMIT]
+            difference, port, quantity, model_value, flat_value = max(items, key=lambda item: abs(item[0]))
+            failed += len(over)
+            summary.append((corner, group, kind, len(items), len(over), difference))
+            print(f"{corner:3} {'FAIL' if over else 'PASS':5} {group:15} {kind:5} {len(over):4} of {len(items):4} arcs beyond {LIMIT:g} ps, "
+                  f"worst {difference:+7.1f} ps at {port} {quantity}: model {model_value:.1f}, flat {flat_value:.1f}")
     return failed
 
 
 def untimed_ports(corner, ports, found):
-    """Ports of the timed groups without arcs on either side; constant outputs are among them."""
+    """Lists the ports of the timed groups without arcs on either side, with the reason from flat timing."""
     timed = {port for port, _ in found}
-    names = sorted(port for port in ports if group_of(port)[0] in TIMED and port not in timed)
-    if names:
-        print(f"{corner:3}       {len(names)} ports without arcs on either side: {' '.join(names)}")
+    reasons = {}
+    for port, entry in ports.items():
+        if group_of(port)[0] not in TIMED or port in timed:
+            continue
+        reason = unread(entry)
+        if reason is None and entry["direction"] == "output":
+            reason = f"driven by {entry['note']}" if entry["note"] != "-" else "undriven"
+        reasons.setdefault(reason or "no arrival", []).append(port)
+    for reason, names in sorted(reasons.items()):
+        print(f"{corner:3}       not compared: {len(names)} ports without arcs on either side ({reason}): {' '.join(sorted(names))}")
+    return sum(len(names) for names in reasons.values())
 
 
 def unread_arrivals(corner, side, ports):
@@ -190,8 +214,8 @@ def unread_arrivals(corner, side, ports):
 
 def main():
     parser = argparse.ArgumentParser(description="Boundary arcs of the segment's Liberty views against flat timing of the routed segment.")
-    parser.add_argument("--views", type=Path, default=VIEWS, help="holds dsp_segment_CORNER.lib")
-    parser.add_argument("--corners", nargs="+", choices=["ss", "tt", "ff"], default=["ss", "ff"])
+    parser.add_argument("--views", type=Path, default=VIEWS, help="holds dsp_segment_CORNER_early.lib and _late.lib")
+    parser.add_argument("--corners", nargs="+", choices=["ss", "tt", "ff"], default=["ss", "tt", "ff"])
     parser.add_argument("--segment-netlist", type=Path, default=SEGMENT_RESULTS / "6_final.v")
     parser.add_argument("--segment-spef", type=Path, default=SEGMENT_RESULTS / "6_final.spef")
     parser.add_argument("--tile-netlist", type=Path, default=TILE_RESULTS / "6_final.v")
@@ -205,7 +229,7 @@ def main():
     args = parser.parse_args()
 
     inputs = [args.segment_netlist, args.segment_spef, args.tile_netlist, args.tile_spef, args.sram_liberty, args.sdc]
-    inputs += [args.views / f"dsp_segment_{corner}.lib" for corner in args.corners]
+    inputs += [args.views / f"dsp_segment_{corner}_{side}.lib" for corner in args.corners for side in ("early", "late")]
     absent = [str(path) for path in inputs if not path.is_file()]
     if absent:
         print(f"check_views_flat: FAIL, missing input {', '.join(absent)}")
@@ -218,16 +242,18 @@ def main():
     for corner in args.corners:
         folder = args.out / corner
         folder.mkdir(exist_ok=True)
-        view = args.views / f"dsp_segment_{corner}.lib"
         try:
-            (folder / "wrapper.v").write_text(wrapper_netlist(liberty_ports(view)))
+            ports = liberty_ports(args.views / f"dsp_segment_{corner}_late.lib")
+            if ports != liberty_ports(args.views / f"dsp_segment_{corner}_early.lib"):
+                raise LibertyError(f"the early and late models at {corner} differ in their ports")
         except LibertyError as error:
             print(f"check_views_flat: FAIL, {error}")
             return 1
+        (folder / "wrapper.v").write_text(wrapper_netlist(ports))
         cells = standard_cells(corner, folder) + [args.sram_liberty]
         row_driver = ROOT / "views" / f"row_driver_{corner}.lib"
         jobs.append((corner, "flat", cells + [row_driver], folder))
-        jobs.append((corner, "model", cells + [view], folder))
+        jobs.append((corner, "model", cells, folder))
 
     failed = 0
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
@@ -239,6 +265,8 @@ def main():
             except RuntimeError as error:
                 print(f"{corner:3} FAIL  {error}")
                 failed += 1
+    summary = []
+    not_compared = 0
     for corner in args.corners:
         if (corner, "flat") not in tables or (corner, "model") not in tables:
             continue
@@ -256,9 +284,15 @@ def main():
             failed += 1
         print(f"{corner:3}       logs {tables[corner, 'flat'][1]}, {tables[corner, 'model'][1]}")
         failed += unread_arrivals(corner, "flat", flat_ports) + unread_arrivals(corner, "model", model_ports)
-        untimed_ports(corner, flat_ports, set(flat) | set(model))
-        failed += compare(corner, model, flat)
-    print(f"check_views_flat: {'FAIL' if failed else 'pass'}, {failed} failed")
+        not_compared += untimed_ports(corner, flat_ports, set(flat) | set(model))
+        failed += compare(corner, model, flat, summary)
+
+    print()
+    print(f"{'corner':6} {'group':15} {'kind':22} {'arcs':>5} {'beyond':>6} {'worst':>8}")
+    for corner, group, kind, count, over, worst in summary:
+        print(f"{corner:6} {group:15} {kind:22} {count:5} {over:6} {'' if worst is None else f'{worst:+8.1f}'}")
+    print(f"check_views_flat: {'FAIL' if failed else 'pass'}, {failed} failed, "
+          f"{not_compared} port entries without arcs on either side listed as not compared")
     return 1 if failed else 0
 
 

@@ -19,8 +19,17 @@ set started [clock milliseconds]
 set side [setting SIDE]
 
 # LIBRARIES
+# The model side reads the early model for the earliest arrivals and the hold
+# checks, and the late model for the latest arrivals and the setup checks.
 foreach library [setting LIBERTY] {
     read_liberty $library
+}
+if {$side ne "flat"} {
+    read_liberty -max [setting LATE]
+    read_liberty -min [setting EARLY]
+    if {[llength [get_lib_cells */dsp_segment]] != 2} {
+        error "expected the dsp_segment cell in an early and a late library"
+    }
 }
 
 # DESIGN
@@ -66,7 +75,10 @@ unset_path_exceptions -setup -from [get_ports {rst_n fabric_rst_n}]
 
 # ARRIVALS AND SLACKS
 # Pin properties give, for each port and edge, the worst arrival and slack of
-# the paths through it. The driver turns them into arcs.
+# the paths through it. The driver turns them into arcs. The search runs
+# first, because the first port queried before it gave no arrival.
+sta::worst_slack -max
+sta::worst_slack -min
 set out [open [setting TABLE] w]
 foreach clock [all_clocks] {
     set source [lindex [get_property $clock sources] 0]
@@ -79,7 +91,23 @@ foreach port [get_ports *] {
     foreach name {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
         lappend values [get_property $pin $name]
     }
-    puts $out [join [list PORT [get_full_name $port] [get_property $port direction] {*}$values]]
+    # An input that reaches no endpoint gets a slack without a check, and a
+    # constant output no arrival, so the endpoints and drivers are listed.
+    set name [get_full_name $port]
+    if {[llength [get_clocks -quiet $name]]} {
+        set note -
+    } elseif {[get_property $port direction] eq "input"} {
+        set note [llength [get_fanout -from $port -endpoints_only -flat]]:[sta::pin_sim_logic_value $pin]
+    } else {
+        set drivers {}
+        foreach other [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+            if {[get_property $other direction] eq "output"} {
+                lappend drivers [get_property [$other instance] ref_name]
+            }
+        }
+        set note [expr {[llength $drivers] ? [join [lsort -unique $drivers] ,] : "-"}]
+    }
+    puts $out [join [list PORT $name [get_property $port direction] {*}$values $note]]
 }
 close $out
 puts [format "TIME %.0f s" [expr {([clock milliseconds] - $started) / 1000.0}]]

@@ -23,7 +23,13 @@ proc missing {name reason} {
 }
 
 # DESIGN
-read_liberty [setting LIBERTY]
+# The early model serves the earliest arrivals and the hold checks, the late
+# one the latest arrivals and the setup checks.
+read_liberty -max [setting LATE]
+read_liberty -min [setting EARLY]
+if {[llength [get_lib_cells */dsp_segment]] != 2} {
+    error "expected the dsp_segment cell in an early and a late library"
+}
 read_verilog [setting NETLIST]
 link_design dsp_segment_stack
 if {[llength [get_cells {lower upper}]] != 2} {
