@@ -413,13 +413,13 @@ and flat timing confirms them at SS and FF.
      - Budget
      - Limit
    * - segment ``clk`` pin to tile ``clk`` pin (SS)
-     - 300 ps
+     - 320 ps
      -
-   * - tile ``clk`` pin to flop (SS)
+   * - tile ``clk`` pin to flop (SS), pin driven by the tile tap
      - 250 ps
      -
    * - insertion delay, pin to any flop (SS)
-     - 550 ps
+     - 570 ps
      - 600 ps
    * - skew
      -
@@ -437,9 +437,15 @@ and flat timing confirms them at SS and FF.
      - 30 ps
      -
 
-The insertion budget leaves 50 ps of margin under the 600 ps limit. The 300
-ps from the segment pin includes the trunk of about 320 um from the corner
-to mid-height.
+The insertion budget leaves 30 ps of margin under the 600 ps limit. Both
+shares are measured in flat timing of the routed segment, the tile's from
+its pin as the segment's BUFx24 tap drives it. The first split (300 and
+250 ps) was set before the trunk existed. The routed trunk, whose shortest
+balanced path runs about 628 um from the corner pin through nine INVx13 and
+BUFx24 stages, reaches the tile pins in 304 ps, while the tiles add at most
+233 ps, so the segment's share became 320 ps and the sum stays 30 ps under
+the limit. The tree script still aims the tile pins at 300 ps on its
+placement estimate, which read about 24 ps above the routed figure.
 
 The trunk is built of INVx13 repeaters at most 90 um apart in a column midway
 between the SRAMs and the tiles, with a BUFx24 tap under each tile's pin and

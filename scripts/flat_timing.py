@@ -16,7 +16,7 @@ TILE_RESULTS = ROOT / "build" / "dsp_tile" / "results" / "asap7" / "dsp_tile" / 
 SEGMENT_RESULTS = ROOT / "build" / "dsp_segment" / "results" / "asap7" / "dsp_segment" / "base"
 
 LIMITS = {
-    "segment": {"insertion": 600.0, "skew": 100.0, "window": 30.0, "offset": 30.0, "tile_pins": 300.0, "tile_share": 250.0},
+    "segment": {"insertion": 600.0, "skew": 100.0, "window": 30.0, "offset": 30.0, "tile_pins": 320.0, "tile_share": 250.0},
     "tile": {"insertion": 250.0, "skew": 100.0, "window": 20.0, "offset": 30.0},
 }
 
