@@ -112,12 +112,11 @@ their ``+test`` argument. A cover that does not exist yet is marked planned.
        by buffer and wire only.
      - clock insertion and skew in ``scripts/flat_timing.py``, flat timing
        at SS and FF
-     - open; flat timing of the routed segment gives 582.8 ps of insertion
-       and 84.2 ps of skew at SS, but the segment registers lie up to
-       65.7 ps (SS), 39.1 ps (TT) and 22.6 ps (FF) from the tiles' mean
-       arrival, because the target took the tile's latency from its own
-       clock report (253.4 ps) where the tiles in place give 193 ps (run
-       record "Sign-off of the routed segment")
+     - covered: flat timing of the routed segment gives 539.3 ps of
+       insertion and 45.4 ps of skew at SS, and the segment registers lie
+       within 21.7 ps (SS), 14.2 ps (TT) and 16.9 ps (FF) of the tiles' mean
+       arrival, since the target takes the tile's latency with its pin driven
+       by the tile tap (run record "Closure of the routed segment")
    * - R11
      - The cascade flop window added up to 40 ps against 30 (10 ps between
        tile pins at SS only, 30 ps inside the tile). The 65 flops also did not
@@ -128,8 +127,8 @@ their ``+test`` argument. A cover that does not exist yet is marked planned.
      - cascade flop window in ``scripts/flat_timing.py`` at SS, TT and FF on
        the tile and on flat timing of the segment
      - covered: tile 12.0, 11.0 and 10.6 ps (run record "Sign-off of the
-       routed tile"), flat timing of the routed segment 12.7, 11.0 and
-       10.3 ps at SS, TT and FF (run record "Sign-off of the routed segment")
+       routed tile"), flat timing of the routed segment 19.9, 16.6 and
+       15.2 ps at SS, TT and FF (run record "Closure of the routed segment")
    * - R12
      - Selecting the channel in M3 made the FP accumulate loop four cycles and
        the integer loop two.
@@ -172,8 +171,12 @@ their ``+test`` argument. A cover that does not exist yet is marked planned.
      - high
      - Both clock pins sit at the south-west corner, with shapes that touch
        the south edge and are open to routing from the west.
-     - floorplan check (pin sides), two-instance stack (planned)
-     - open
+     - floorplan check (pin sides), two-instance stack (clock pins reached
+       from the west edge, cascade pins at identical offsets)
+     - covered: ``clk`` on M6 and ``fabric_clk`` on M4 at x 0 to 0.384 um on
+       the west edge, 65 of 65 cascade pins land on each other, stack setup
+       +565.5 ps (SS) and hold +118.0 ps (FF) on the segment's views (run
+       record "Closure of the routed segment")
    * - S3
      - After a fabric reset alone, the front end restarted its sequence bit
        while the main side kept its record, so the first register access

@@ -9,9 +9,8 @@ ports and registers are specified in :doc:`interface`, and the derivation of
 its outline in :doc:`specification`, section "Segment outline".
 
 The segment has not signed off. The views below come from the final
-database of the fourth sign-off run (run record "Sign-off of the routed
-segment", section "Fourth sign-off run"), and the items that are still open
-are listed at the end of these notes.
+database of the closure run (run record "Closure of the routed segment"),
+and the items that are still open are listed at the end of these notes.
 
 Hand-off folder
 ---------------
@@ -38,9 +37,10 @@ another database, and on a corner without a Liberty model.
      - gate-level netlist with the tiles, SRAMs and row drivers as instances
    * - ``dsp_segment.spef``
      - extracted parasitics of the routed segment
-   * - ``dsp_segment_ss.lib``, ``dsp_segment_tt.lib``, ``dsp_segment_ff.lib``
+   * - ``dsp_segment_ss_early.lib``, ``dsp_segment_ss_late.lib`` and the
+       same pair for ``tt`` and ``ff``
      - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
-       (0.77 V, 0 C)
+       (0.77 V, 0 C), an early and a late library per corner
    * - ``dsp_segment_func.sdc``, ``dsp_segment_shift.sdc``
      - constraints of the functional and the shift mode
    * - ``dsp_segment.sdc``
@@ -118,15 +118,14 @@ west edge. The south edge of every segment but the lowest faces the segment
 below, so the chip reaches both pins from the west, where M4 and M6 run
 straight onto them.
 
-The insertion delay from ``clk`` to the latest register is 582.8 ps at SS in
+The insertion delay from ``clk`` to the latest register is 539.3 ps at SS in
 flat timing of the routed segment, against the specification's 600 ps. The
 Liberty models contain the segment's own tree from the clock pins to the
 registers, so the chip balances its column tree to the segments' clock pins
 only.
 
-The ``fabric_clk`` pin in the current database is 0.288 um tall, which the
-deck rejects (M4.W.3). The floorplan now draws it 0.264 um tall, and the LEF
-will show this once the segment is rebuilt.
+The ``fabric_clk`` pin is 0.264 um tall, eleven M4 minimum widths, as the
+deck requires (M4.W.3).
 
 Cascade timing
 --------------
@@ -215,7 +214,7 @@ the next, to ``scan_out[4]``. ``flow/dsp_segment/scan_stitch.tcl`` builds
 all five chains and writes their order to ``scan_chains.txt`` in the flow's
 reports.
 
-.. list-table:: Chains in the final database of the fourth sign-off run
+.. list-table:: Chains in the final database of the closure run
    :header-rows: 1
 
    * - Chain
@@ -285,17 +284,25 @@ Reading the models
 ------------------
 
 The Liberty models describe the functional mode only, because they were
-written with the functional SDC. There is one library per corner, which is
-read for every check of that corner::
+written with the functional SDC. Each corner has an early and a late
+library. The late one holds the latest clock-to-output and the setup
+constraints, the early one the earliest clock-to-output and the hold
+constraints, each timed flat across the tiles. They are read as a pair::
 
    read_lef dsp_segment.lef
    define_corners ss tt ff
-   read_liberty -corner ss dsp_segment_ss.lib
-   read_liberty -corner tt dsp_segment_tt.lib
-   read_liberty -corner ff dsp_segment_ff.lib
+   read_liberty -corner ss -min dsp_segment_ss_early.lib
+   read_liberty -corner ss -max dsp_segment_ss_late.lib
+   read_liberty -corner tt -min dsp_segment_tt_early.lib
+   read_liberty -corner tt -max dsp_segment_tt_late.lib
+   read_liberty -corner ff -min dsp_segment_ff_early.lib
+   read_liberty -corner ff -max dsp_segment_ff_late.lib
 
-If a corner comes as an early and a late library, the manifest lists both
-and they are read with ``read_liberty -min`` and ``-max`` for that corner.
+Every arc starts at the segment's ``clk`` or ``fabric_clk`` pin, so the
+receiving block adds only its own tree up to that pin. The tables carry
+neither OCV derates nor clock uncertainty, which the receiving block applies
+as it does to its own cells. The comparison of the models with flat timing
+takes both out on either side.
 The segment itself is closed for setup at SS and for hold at SS and FF.
 Shift-mode timing at the boundary uses the netlist, the SPEF and
 ``dsp_segment_shift.sdc``.
@@ -310,17 +317,12 @@ These figures rest on estimates or stand in ``signoff/pending``:
   figure through an SRAM is an estimate, as is its 3 mW of power. The SRAM
   has no layout in the kit.
 - The row driver's views are our own stand-in, as described above.
-- The Liberty models differ from flat timing of the routed segment by more
-  than the specification's 10 ps on 110 items. Early clock-to-output is up to
-  105.5 ps late in the models (``fab_result``, SS) and 64.8 ps on
-  ``casc_out_*`` (SS), because the model holds one table taken from the latest
-  path, so hold checks of a receiving block on the models are optimistic by
-  up to that much. Late clock-to-output differs by up to 48.1 ps and setup by
-  up to 15.8 ps.
-- Flat timing of the routed segment misses hold at FF by 7.3 ps on tile input
-  registers fed from segment ports, and the segment's own registers lie up to
-  65.7 ps (SS) from the tiles' mean arrival, against 30 ps.
-- The static drop on VDD (2.21%) exceeds the segment's 2% share, and the
-  bump plan is an assumption of ours, not the chip's.
+- The Liberty models meet flat timing of the routed segment within 10 ps on
+  every compared arc except 18 ``scan_in`` arcs, whose setup is up to
+  18.4 ps easier in the model and hold up to 12.2 ps harder (run record
+  "Closure of the routed segment"). Twenty tied or unread ``reg_rdata`` and
+  ``reg_wdata`` bits have no arc.
+- The static drop was 1.83% on VDD and 1.52% on VSS against the segment's
+  2% share, on a bump plan that is our assumption, not the chip's.
 - DRC fails on the ``fabric_clk`` pin (M4.W.3), which the floorplan now
   fixes.

@@ -136,3 +136,12 @@ figure.
      - 0
      - 2 beyond a stock block's (M4.W.3)
      - 4,501.4 um2
+   * - :doc:`segment_closure`
+     - segment
+     - rebuilt with the closure fixes, sign-off and flat timing
+     - +15.8
+     - 0
+     - +2.6
+     - 0
+     - 0 (router); deck result in the record
+     - 71,263 um2 design area (flow report)

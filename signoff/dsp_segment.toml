@@ -78,4 +78,4 @@ reason = "only the row driver meets these pins; they pass straight through the s
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the segment's flops become scan flops at the floorplan and its chains are stitched through the tiles after global placement"
+reason = "the segment's flops become scan flops at the floorplan; after global placement each main chain runs through the tiles as the RTL links them and then through the segment's own flops to scan_out"

@@ -10,42 +10,44 @@ request/acknowledge register port on the fabric clock. The fabric stacks the
 segment up every DSP column, and the cascade runs from one abutted segment
 to the next.
 
-![Placed tile](doc/tile_layout.png)
+![Routed segment](runs/segment_closure.png)
 
-The tile after detailed placement (100 x 75 um, notch at the north-east
-corner for the row driver), run record `runs/tile_place.rst`.
+The routed segment (128.2 x 640.5 um, tiles to the east of the strip, buffer
+SRAMs on the west edge), run record `runs/segment_closure.rst`.
 
 **Status: not signed off.** The tile gives SIGNOFF PASS with the frozen RTL
-(runs/tile_signoff.rst). The segment has been routed to GDS and through
-whole sign-off runs (runs/segment_signoff.rst): the last one meets setup
-(+10.0 ps) and hold (+5.5 ps) in both modes at every corner, LVS, routing,
-crossings, clocks and gate-level simulation, and fails static IR drop on VDD
-(2.21% against the segment's 2%) and DRC on the `fabric_clk` pin (M4.W.3,
-fixed in the floorplan after that run and not yet rebuilt). Flat timing of
-the routed segment misses hold at FF by 7.3 ps and the segment-register
-offset of R10. Every miss stands in `signoff/pending`. The RTL is frozen at
-commit `67ff322`; figures below come from the commits named in their run
-records.
+(runs/tile_signoff.rst). The segment was rebuilt with the closure fixes
+(runs/segment_closure.rst, flow at commit `a4efd2f`, scripts at `ad712cc`).
+Sign-off on that database meets setup (+15.8 ps) and hold (+2.6 ps) in both
+modes at every corner, static IR drop (VDD 1.83%, VSS 1.52%), equivalence and
+RTL comparison with the tile scan inputs in RTL order, LVS, routing,
+crossings, clocks and gate-level simulation. Flat timing passes all 43
+items. Still open, each in `signoff/pending`: the macro-overlap item of
+the sign-off command, which compares bounding boxes (a 'tool:' row), the
+Liberty models on 18 `scan_in` arcs, and the tile views' early
+clock-to-output. A whole `make signoff` from a clean checkout and the
+release runs have not been recorded yet. The RTL is frozen at commit
+`67ff322`; figures below name their run records.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Main clock at SS, tile | 1,111 ps | sign-off: +11.3 ps setup at SS, +6.7 ps hold at FF | runs/tile_signoff.rst |
-| Main clock at SS, segment | 1,111 ps | sign-off: +10.0 ps setup, +5.5 ps hold (both modes, SS to FF); flat timing: +12.0 ps setup at SS, -7.3 ps hold at FF | runs/segment_signoff.rst |
+| Main clock at SS, segment | 1,111 ps | sign-off: +15.8 ps setup, +2.6 ps hold (both modes, SS to FF); flat timing: +12.0 ps setup at SS, +7.4 ps hold at FF | runs/segment_closure.rst |
 | FMA latency, operand registers to result port | at most 8 cycles | 7 cycles | doc/interface.rst, testbench |
 | Throughput | 16 FMA per cycle | 16.0 per cycle (`FIGURE fma_per_cycle`) | testbench run `workload` |
 | Tile utilization (core less notch) | 58% | 59.4% | runs/tile_signoff.rst |
-| SLVT share | at most 28% | 14.2% of the whole macro (253,860 cells); tile 16.1% | runs/segment_signoff.rst |
+| SLVT share | at most 28% | 14.2% of the whole macro (255,496 cells); tile 16.1% | runs/segment_closure.rst |
 | Tile outline | about 4:3 | 100 x 75 um | runs/tile_outline.rst |
 | Segment outline | about 5:1 | 128.2 x 640.5 um (5.0) | runs/segment_anchors.rst |
 | Channel between tiles | at most 10 um | 5.064 um | runs/segment_anchors.rst |
-| Clock insertion at SS | at most 600 ps | 582.8 ps, flat timing of the routed segment | runs/segment_signoff.rst |
-| Clock skew | within 100 ps | 84.2 ps at SS (clk, flat timing), 53.1 ps (fabric_clk); segment registers up to 65.7 ps from the tiles' mean arrival against the plan's 30 ps | runs/segment_signoff.rst |
-| Cascade flops | within 30 ps at every corner | flat timing of the segment 12.7 / 11.0 / 10.3 ps (SS, TT, FF); tile 8.2 / 7.6 / 7.4 ps | runs/segment_signoff.rst, runs/tile_signoff.rst |
-| Static IR drop | at most 3% (1% tile, 2% segment) | tile 0.37%; segment VDD 2.21%, VSS under 2% | runs/tile_signoff.rst, runs/segment_signoff.rst |
-| Liberty against flat timing | within 10 ps | fails on 110 items: early clock-to-output up to 105.5 ps, late up to 48.1 ps, setup up to 15.8 ps | runs/segment_signoff.rst |
-| Two-instance stack | setup and hold met at SS and FF | cascade setup +629.7 ps (SS), hold +118.9 ps (FF), on the segment's views | runs/segment_signoff.rst |
+| Clock insertion at SS | at most 600 ps | 539.3 ps, flat timing of the routed segment (tile pins 306.5 ps against the 320 ps share, tiles 232.8 ps against 250) | runs/segment_closure.rst |
+| Clock skew | within 100 ps | 45.4 ps at SS (clk, flat timing), 52.2 ps (fabric_clk); segment registers within 21.7 ps of the tiles' mean arrival | runs/segment_closure.rst |
+| Cascade flops | within 30 ps at every corner | flat timing of the segment 19.9 / 16.6 / 15.2 ps (SS, TT, FF); tile 8.2 / 7.6 / 7.4 ps | runs/segment_closure.rst, runs/tile_signoff.rst |
+| Static IR drop | at most 3% (1% tile, 2% segment) | tile 0.37%; segment VDD 1.83%, VSS 1.52% | runs/tile_signoff.rst, runs/segment_closure.rst |
+| Liberty against flat timing | within 10 ps | 18 `scan_in` arcs over (up to 18.4 ps), every other compared arc within 10 ps | runs/segment_closure.rst |
+| Two-instance stack | setup and hold met at SS and FF | cascade setup +565.5 ps (SS), hold +118.0 ps (FF), on the segment's views; clock pins on the west edge | runs/segment_closure.rst |
 
 ## Layout of the repository
 
@@ -90,5 +92,11 @@ and runs outside CI. Where the command itself cannot serve the design, the
 item stands in `signoff/pending` with a reason that starts with `tool:`, and
 a project script stands in for it.
 
+The sign-off command's macro-overlap item compares bounding boxes, so each
+row driver in its tile's notch reads as an overlap. That item stays open as
+a `tool:` row, and `scripts/check_floorplan.py` stands in for it.
+
 Other targets: `make bench`, `make mutants`, `make coverage`, `make
-tile-place`.
+tile-place`, `make handoff` (GDS, LEF, Liberty, netlist, SPEF and mode SDCs
+of the final segment in `build/handoff`, with a checksum manifest), and
+`make -f flow/dsp_tile/tile.mk tile-views-flat`.
