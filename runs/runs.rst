@@ -143,5 +143,5 @@ figure.
      - 0
      - +2.6
      - 0
-     - 0 (router); deck result in the record
+     - 0 (router), none beyond a stock block's (deck)
      - 71,263 um2 design area (flow report)

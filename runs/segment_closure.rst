@@ -93,6 +93,9 @@ Run 4 is the fourth run of :doc:`segment_signoff`.
    * - static drop VDD / VSS
      - 2.21% / under 2%
      - 1.83% / 1.52%
+   * - DRC beyond a stock block's
+     - 2 markers, M4.W.3 on the ``fabric_clk`` pin
+     - none
    * - equiv and rtl on the tile scan inputs
      - 28 inputs differ (tool rows)
      - pass, 6 of 6 each
@@ -124,7 +127,26 @@ Run 4 is the fourth run of :doc:`segment_signoff`.
      - 4 of 32 tile inputs
      - 32 of 32
 
-Flat timing gave ``flat_timing segment: 43 passed, 0 failed``. The views
+The sign-off run (``signoff run signoff/dsp_segment.toml -j 4``, without
+``--record``, with the pending list of that time) ended::
+
+   FAIL  ir           2 of 3 items passed, 1106 s
+           fail pending/drop/VDD: nothing fails under the pending row dsp_segment:ir:drop/VDD: remove the row
+   FAIL  drc          3 of 4 items passed, 2831 s
+           fail pending/rule/M4.W.3: nothing fails under the pending row dsp_segment:drc:rule/M4.W.3: remove the row
+   FAIL  record       20 of 21 items passed, 0 s
+           fail cell_area_um2: 4620.9, recorded as 4501.4 (within 90)
+   SIGNOFF FAIL dsp_segment (not signed off): 26 passed; failed: ir, drc, record; open: macros; not applicable: frozen, antenna, rebuilt, faults
+
+Both pending rows were removed, since nothing failed under them. The
+record item compares with the figures that run 4 recorded, and the cell
+area grew by the hold cells (4,501.4 to 4,620.9 um2). Only ``macros`` stays
+open, on its 'tool:' row. Power was 166.9 mW.
+
+Flat timing gave ``flat_timing segment: 43 passed, 0 failed``. The scan
+shift simulation of the routed netlist passed through all five chains
+(``scan shift: PASS (verilator, 8304 cycles, 1716 s)``), the floorplan check
+gave 30 pass, the scan order check 32 of 32, and the SLVT share was 14.2%. The views
 check and the stack ran on views written from this database by ``make
 segment-views``; the stack's geometry items read::
 

@@ -19,7 +19,7 @@ SRAMs on the west edge), run record `runs/segment_closure.rst`.
 (runs/tile_signoff.rst). The segment was rebuilt with the closure fixes
 (runs/segment_closure.rst, flow at commit `a4efd2f`, scripts at `ad712cc`).
 Sign-off on that database meets setup (+15.8 ps) and hold (+2.6 ps) in both
-modes at every corner, static IR drop (VDD 1.83%, VSS 1.52%), equivalence and
+modes at every corner, static IR drop (VDD 1.83%, VSS 1.52%), DRC, equivalence and
 RTL comparison with the tile scan inputs in RTL order, LVS, routing,
 crossings, clocks and gate-level simulation. Flat timing passes all 43
 items. Still open, each in `signoff/pending`: the macro-overlap item of
