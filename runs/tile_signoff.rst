@@ -183,3 +183,15 @@ about 24 um wide and 5 um tall, some 120 um2 or 1.7% of the core outside the
 notch. We note it as area that a later tile revision can recover (a smaller
 outline or a boundary that follows the placement), and leave the signed-off
 tile as it is.
+
+Release bars
+------------
+
+``signoff run signoff/dsp_tile.toml --release -j 3`` on the same database
+(``6_final``, sha256 ``d84a7b43``), with the scripts of commit ``1fcd203``,
+ended::
+
+   SIGNOFF PASS dsp_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+A tile rebuilt from a clean clone at commit ``ad712cc`` gave the same
+database, sha256 for sha256, and the same views.
