@@ -145,3 +145,12 @@ figure.
      - 0
      - 0 (router), none beyond a stock block's (deck)
      - 71,263 um2 design area (flow report)
+   * - :doc:`clean_signoff`
+     - both
+     - ``make signoff`` from a clean checkout
+     - +15.8 (segment), tile as signed off
+     - 0
+     - +2.6 (segment)
+     - 0
+     - none beyond a stock block's
+     - same databases as the closure run

@@ -25,8 +25,12 @@ crossings, clocks and gate-level simulation. Flat timing passes all 43
 items. Still open, each in `signoff/pending`: the macro-overlap item of
 the sign-off command, which compares bounding boxes (a 'tool:' row), the
 Liberty models on 18 `scan_in` arcs, and the tile views' early
-clock-to-output. A whole `make signoff` from a clean checkout and the
-release runs have not been recorded yet. The RTL is frozen at commit
+clock-to-output. `make signoff` from a clean checkout at `ad712cc` rebuilt
+the same tile and segment databases and ended with 18 steps passed and 2
+failed (runs/clean_signoff.rst): the segment's sign-off failed only on two
+pending rows that no longer had a failure under them (removed since), and
+the views check on the 18 arcs. The tile passes `signoff run --release`; the
+segment cannot while its 'tool:' row is open, so no release is named. The RTL is frozen at commit
 `67ff322`; figures below name their run records.
 
 ## Targets
