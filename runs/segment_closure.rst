@@ -143,6 +143,11 @@ record item compares with the figures that run 4 recorded, and the cell
 area grew by the hold cells (4,501.4 to 4,620.9 um2). Only ``macros`` stays
 open, on its 'tool:' row. Power was 166.9 mW.
 
+A second sign-off run on the same database, at commit ``088f1b1`` with
+those rows removed and ``--record``, ended::
+
+   SIGNOFF OPEN dsp_segment (not signed off): 28 passed; open: macros; not applicable: frozen, antenna, rebuilt, faults, record
+
 Flat timing gave ``flat_timing segment: 43 passed, 0 failed``. The scan
 shift simulation of the routed netlist passed through all five chains
 (``scan shift: PASS (verilator, 8304 cycles, 1716 s)``), the floorplan check

@@ -21,7 +21,8 @@ SRAMs on the west edge), run record `runs/segment_closure.rst`.
 Sign-off on that database meets setup (+15.8 ps) and hold (+2.6 ps) in both
 modes at every corner, static IR drop (VDD 1.83%, VSS 1.52%), DRC, equivalence and
 RTL comparison with the tile scan inputs in RTL order, LVS, routing,
-crossings, clocks and gate-level simulation. Flat timing passes all 43
+crossings, clocks and gate-level simulation, and gives `SIGNOFF OPEN` with
+only the 'tool:' row below open. Flat timing passes all 43
 items. Still open, each in `signoff/pending`: the macro-overlap item of
 the sign-off command, which compares bounding boxes (a 'tool:' row), the
 Liberty models on 18 `scan_in` arcs, and the tile views' early
