@@ -107,7 +107,7 @@ segment-final: segment-guard
 SEGMENT_VIEWS ?= $(CURDIR)/build/dsp_segment/views
 SEGMENT_VIEW_WORK ?= $(CURDIR)/build/dsp_segment/views_work
 SEGMENT_VIEW_STAGE ?= 6_final
-SEGMENT_VIEW_SOURCE = $(SEGMENT_VIEW_STAGE) $(shell sha256sum $(SEGMENT_RESULTS)/$(SEGMENT_VIEW_STAGE).odb 2>/dev/null | cut -d' ' -f1)
+SEGMENT_VIEW_SOURCE = $(SEGMENT_VIEW_STAGE) $(shell sha256sum $(SEGMENT_RESULTS)/$(SEGMENT_VIEW_STAGE).odb 2>/dev/null | cut -d' ' -f1) $(shell cat flow/dsp_segment/write_views.tcl flow/dsp_segment/dsp_segment_func.sdc | sha256sum | cut -c1-16)
 SEGMENT_STACK_OUT ?= build/stack_check
 SEGMENT_VIEWS_FLAT_OUT ?= build/check_views_flat
 
@@ -132,6 +132,7 @@ segment-views:
 		SEGMENT_STAGE=$(SEGMENT_VIEW_STAGE) SEGMENT_VIEWS=$(SEGMENT_VIEWS) SEGMENT_RESULTS=$(CURDIR)/$(SEGMENT_RESULTS) \
 			$(ORFS) DESIGN_CONFIG=$(SEGMENT_CONFIG) run RUN_SCRIPT=$(CURDIR)/flow/dsp_segment/write_views.tcl RUN_LOG_NAME_STEM=views; \
 		[ -f $(SEGMENT_VIEWS)/SOURCE.txt ]; \
+		echo "$(SEGMENT_VIEW_SOURCE)" > $(SEGMENT_VIEWS)/SOURCE.txt; \
 	fi
 
 segment-stack: segment-views

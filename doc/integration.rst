@@ -299,7 +299,11 @@ constraints, each timed flat across the tiles. They are read as a pair::
    read_liberty -corner ff -max dsp_segment_ff_late.lib
 
 Every arc starts at the segment's ``clk`` or ``fabric_clk`` pin, so the
-receiving block adds only its own tree up to that pin. The tables carry
+receiving block adds only its own tree up to that pin. The receiving block
+also adds its own driver of each pin, timed into the pin capacitance of the
+model. The wire behind a pin stays inside the arc, so a long port wire (85 um
+on ``scan_in[3]``, 15.1 fF) is not lost when the driver sees it as a lumped
+load. The tables carry
 neither OCV derates nor clock uncertainty, which the receiving block applies
 as it does to its own cells. The comparison of the models with flat timing
 takes both out on either side.

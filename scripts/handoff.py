@@ -172,7 +172,7 @@ def main():
     source = require(os.path.join(args.views, "SOURCE.txt"), "views record")
     with open(source) as handle:
         written_from = handle.read().split()
-    if written_from != [args.stage, database_hash]:
+    if written_from[:2] != [args.stage, database_hash]:
         raise HandoffError(f"{source} names '{' '.join(written_from)}', not {args.stage} {database_hash}; "
                            "run make segment-views")
     abstract = require(os.path.join(args.views, f"{DESIGN}.lef"), "LEF")

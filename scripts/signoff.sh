@@ -64,6 +64,7 @@ step segment-signoff signed_off build/signoff_logs/dsp_segment.log signoff run s
     step tile-floorplan $OPENROAD_PYTHON scripts/check_floorplan.py --level tile --stage final --odb $TILE_RESULTS/6_final.odb --config flow/dsp_tile/config.mk
     step segment-floorplan $OPENROAD_PYTHON scripts/check_floorplan.py --level segment --stage final --odb $SEGMENT_RESULTS/6_final.odb --config flow/dsp_segment/config.mk
     step vt-mix $OPENROAD_PYTHON scripts/check_vt_mix.py --tile $TILE_RESULTS/6_final.odb --segment $SEGMENT_RESULTS/6_final.odb
+    step tile-views-flat make --no-print-directory -f flow/dsp_tile/tile.mk tile-views-flat
 ) &
 (
     step segment-scan-shift python3 scripts/scan_shift.py --work build/sims/scan_segment --design dsp_segment $SEGMENT_RESULTS/6_final.v $SEGMENT_REPORTS/scan_chains.txt --design dsp_tile build/dsp_tile/views/dsp_tile.v build/dsp_tile/views/scan_chains.txt --model models/fakeregfile_128x64.sv --model models/row_driver.sv
@@ -75,6 +76,7 @@ step segment-signoff signed_off build/signoff_logs/dsp_segment.log signoff run s
     step segment-views make segment-views
     step segment-stack make segment-stack JOBS=2
     step segment-views-flat make segment-views-flat JOBS=2
+    step handoff make handoff
 ) &
 wait
 

@@ -285,6 +285,82 @@ if {![namespace exists ::ord]} {
     }
     elapsed output_arrivals
 
+    # DRIVERS INTO THE MODEL'S PINS
+    # The chip times its drivers into the model's pin capacitances, lumped
+    # loads, while the flat session drives the ports' extracted wires. Behind a
+    # long port wire (85 um to the first buffer on scan_in[3]) the flat driver
+    # delay holds the wire's RC as well, 53 ps against 40 ps lumped at SS, and
+    # that part belongs in the arc. So the delays that are taken out of the
+    # checks and the output tables are the drivers' delays into the model
+    # itself, timed on the unedited model inside a wrapper with the segment's
+    # ports and SDC, in a session of its own.
+    set stream [open $model r]
+    set text [read $stream]
+    close $stream
+    if {![regsub {cell \("dsp_segment"\)} $text {cell ("dsp_segment_lumped")} text]} {
+        error "$model has no dsp_segment cell"
+    }
+    set lumped_model [file join $work dsp_segment_${corner}_lumped.lib]
+    set stream [open $lumped_model w]
+    puts -nonewline $stream $text
+    close $stream
+
+    set stream [open [file join $results $stage.v] r]
+    set declarations {}
+    set names {}
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\s*(input|output)\s*(\[\d+:\d+\])?\s*([\w$]+);} $line -> direction range name]} {
+            lappend declarations "  $direction $range $name;"
+            lappend names $name
+        } elseif {[regexp {^\s*(wire|[A-Za-z]\w*_ASAP7_\w+|endmodule)\M} $line]} {
+            break
+        }
+    }
+    close $stream
+    set wrapper [file join $work dsp_segment_${corner}_wrapper.v]
+    set stream [open $wrapper w]
+    puts $stream "module dsp_segment_wrapper ([join $names {, }]);"
+    puts $stream [join $declarations \n]
+    puts $stream "  dsp_segment_lumped segment ([join [lmap name $names {format {.%s(%s)} $name $name}] {, }]);"
+    puts $stream "endmodule"
+    close $stream
+
+    set library_list [file join $work libraries.txt]
+    set stream [open $library_list w]
+    puts $stream [join [concat $libraries [list $lumped_model]] \n]
+    close $stream
+    set lumped_delays [file join $work dsp_segment_${corner}_lumped_drivers.txt]
+    set ::env(MODEL_LIBRARIES) $library_list
+    set ::env(MODEL_WRAPPER) $wrapper
+    set ::env(MODEL_SDC) [file join $flow dsp_segment_func.sdc]
+    set ::env(MODEL_DRIVERS) $lumped_delays
+    exec sta -no_init -no_splash -threads 1 -exit [file join $flow model_drivers.tcl] >& [file join $work model_drivers.log]
+    set flat_driver [dict merge $data_driver $clock_driver]
+    set lumped_driver {}
+    set stream [open $lumped_delays r]
+    while {[gets $stream line] >= 0} {
+        lassign $line name edge side delay
+        dict set lumped_driver $name $edge $side $delay
+    }
+    close $stream
+    dict for {name edges} $flat_driver {
+        dict for {edge sides} $edges {
+            dict for {side delay} $sides {
+                if {![dict exists $lumped_driver $name $edge $side]} {
+                    error "$name $edge $side: no driver delay into the model's pin"
+                }
+                set lumped [dict get $lumped_driver $name $edge $side]
+                if {abs($delay - $lumped) > 2.0} {
+                    puts [format "pin %s %s %s: driver %.1f ps flat, %.1f ps into the model's pin" $name $edge $side $delay $lumped]
+                }
+            }
+        }
+    }
+    set data_driver [dict remove $lumped_driver {*}[dict keys $clock_driver]]
+    set flat_clock_driver $clock_driver
+    set clock_driver [dict filter $lumped_driver key {*}[dict keys $clock_driver]]
+    elapsed lumped_drivers
+
     # One table of the axis. A load below the pin capacitance can't be timed,
     # so those points continue the slope of the first two that can.
     proc output_table {arrivals capacitance pin key axis} {
@@ -350,7 +426,12 @@ if {![namespace exists ::ord]} {
                 if {$type in {rising_edge falling_edge} && $table in {cell_rise cell_fall}} {
                     set key [list $related [expr {$type eq "rising_edge" ? "rise" : "fall"}] \
                                  [expr {$table eq "cell_rise" ? "rise" : "fall"}] $side]
-                    set line "${indent}values(\"[output_table $arrivals $capacitance $pin $key $axis]\");"
+                    # The flat arrivals start after the flat clock driver, the chip's
+                    # after the driver into the model's clock pin.
+                    lassign $key clock_name launch_edge
+                    set offset [expr {[dict get $flat_clock_driver $clock_name $launch_edge $side] - [dict get $clock_driver $clock_name $launch_edge $side]}]
+                    set moved [lmap value [split [output_table $arrivals $capacitance $pin $key $axis] ,] {format %.5f [expr {$value + $offset}]}]
+                    set line "${indent}values(\"[join $moved ,]\");"
                     incr written
                 }
             } elseif {[regexp {^\s*(\w+)\(} $line -> table]} {
