@@ -154,3 +154,12 @@ figure.
      - 0
      - none beyond a stock block's
      - same databases as the closure run
+   * - :doc:`segment_views`
+     - segment
+     - views written again from the closure database
+     - +559.7 (stack, cascade at SS)
+     - -
+     - +115.1 (stack, cascade at FF)
+     - -
+     - -
+     - same database as the closure run
