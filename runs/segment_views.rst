@@ -89,21 +89,27 @@ Tile views, read again
 ----------------------
 
 The tile's clock-to-output arcs still fail ``scripts/check_tile_views_flat.py``
-(270 arcs at SS, up to 45.0 ps easier at the early side). A session of the
-tile alone at SS (``fab_result[6]``, no load) gives 424.2 ps on the latest
-path and 405.6 ps on the falling output without derates. The view's
-``cell_rise`` starts at 426.8 ps and its ``cell_fall`` at 425.1 ps (at
-1.44 fF), so the falling table lies near the rising path's figure and about
-17 ps above the falling path. In place, flat timing gives
-arcs about 33 ps faster than the tile alone on both sides (``fab_result[61]``
-late, 410.2 ps in the view against 377.2 ps flat), close to the 32.5 ps by
-which the tile's clock tree is faster with the in-place BUFx24 tap. We have
-not found why the view session, which sets the in-place clock slew, does not
-reproduce that. Sign-off reads one Liberty view per corner for a hardened
-block and scales it by the segment's 5% derates, so even without the offset
-the early side would stay about 20 ps easier than flat timing. The row stays
-in ``signoff/pending``. The segment's own timing figures come from flat
-timing and do not rest on these arcs.
+(270 arcs at SS, up to 45.0 ps easier at the early side and up to 35.2 ps
+harder at the late side). We traced ``fab_result[6]`` of ``u_tile[5]`` at SS
+without derates, in the tile alone and in flat timing:
+
+- ``write_timing_model`` gives the same tables with and without the tile's
+  derates and with and without the SDC's 10 fF port load (``cell_rise``
+  426.8 ps at 1.44 fF in every case).
+- The clock path from the tile pin to the launch flop takes 238.3 ps in the
+  tile alone and 238.7 ps in place, and clock-to-Q 99.7 ps in both.
+- The output buffer takes 50.6 ps in the tile alone at the SDC's 10 fF and
+  38.2 ps in place, where it drives 6.1 fF.
+- In place, the earliest path reaches the launch flop 48 ps before the latest
+  one without any derate (36 ps of it before the tile pin), because the
+  early side sees smaller slews along the whole tree.
+
+So the early side of a tile arc is shorter in place than the derated late
+side by more than the segment's 5% derates can express, and sign-off reads
+one Liberty view per corner for a hardened block. We did not settle whether
+the model's tables also carry an offset of their own. The row stays in
+``signoff/pending``. The segment's own timing figures come from flat timing
+and do not rest on these arcs.
 
 Not run
 -------
