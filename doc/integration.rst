@@ -322,9 +322,8 @@ These figures rest on estimates or stand in ``signoff/pending``:
   has no layout in the kit.
 - The row driver's views are our own stand-in, as described above.
 - The Liberty models meet flat timing of the routed segment within 10 ps on
-  every compared arc except 18 ``scan_in`` arcs, whose setup is up to
-  18.4 ps easier in the model and hold up to 12.2 ps harder (run record
-  "Closure of the routed segment"). Twenty tied or unread ``reg_rdata`` and
+  every compared arc at SS, TT and FF (run record "Segment views on the
+  model's own pin loads"). Twenty tied or unread ``reg_rdata`` and
   ``reg_wdata`` bits have no arc.
 - The static drop was 1.83% on VDD and 1.52% on VSS against the segment's
   2% share, on a bump plan that is our assumption, not the chip's.

@@ -163,3 +163,12 @@ figure.
      - -
      - -
      - same database as the closure run
+   * - :doc:`release_1_0`
+     - both
+     - ``make signoff`` from a clean checkout at release 1.0
+     - +15.8 (segment), +11.3 (tile)
+     - 0
+     - +2.6 (segment), +6.7 (tile)
+     - 0
+     - none beyond a stock block's
+     - same databases as the closure run

@@ -89,7 +89,7 @@ Tile views, read again
 ----------------------
 
 The tile's clock-to-output arcs still fail ``scripts/check_tile_views_flat.py``
-(270 arcs at SS, up to 45.0 ps easier at the early side and up to 35.2 ps
+(270 arcs at SS, up to 46.8 ps easier at the early side and up to 35.2 ps
 harder at the late side). We traced ``fab_result[6]`` of ``u_tile[5]`` at SS
 without derates, in the tile alone and in flat timing:
 

@@ -15,24 +15,24 @@ to the next.
 The routed segment (128.2 x 640.5 um, tiles to the east of the strip, buffer
 SRAMs on the west edge), run record `runs/segment_closure.rst`.
 
-**Status: not signed off.** The tile gives SIGNOFF PASS with the frozen RTL
-(runs/tile_signoff.rst). The segment was rebuilt with the closure fixes
-(runs/segment_closure.rst, flow at commit `a4efd2f`, scripts at `ad712cc`).
-Sign-off on that database meets setup (+15.8 ps) and hold (+2.6 ps) in both
-modes at every corner, static IR drop (VDD 1.83%, VSS 1.52%), DRC, equivalence and
-RTL comparison with the tile scan inputs in RTL order, LVS, routing,
-crossings, clocks and gate-level simulation, and gives `SIGNOFF OPEN` with
-only the 'tool:' row below open. Flat timing passes all 43
-items. Still open, each in `signoff/pending`: the macro-overlap item of
-the sign-off command, which compares bounding boxes (a 'tool:' row), the
-Liberty models on 18 `scan_in` arcs, and the tile views' early
-clock-to-output. `make signoff` from a clean checkout at `ad712cc` rebuilt
-the same tile and segment databases and ended with 18 steps passed and 2
-failed (runs/clean_signoff.rst): the segment's sign-off failed only on two
-pending rows that no longer had a failure under them (removed since), and
-the views check on the 18 arcs. The tile passes `signoff run --release`; the
-segment cannot while its 'tool:' row is open, so no release is named. The RTL is frozen at commit
-`67ff322`; figures below name their run records.
+**Release 1.0 is commit `74d9c57`. It is not signed off.** `make signoff`
+ran from a clean checkout at that commit (runs/release_1_0.rst) and rebuilt
+the same tile and segment databases as the closure run, sha for sha. The
+tile gives SIGNOFF PASS, and `signoff run --release` passes on it. The
+segment gives SIGNOFF OPEN with only the macro-overlap item open, on its
+'tool:' row: the item compares bounding boxes, so each row driver in its
+tile's notch reads as an overlap. For the same reason `signoff run
+--release` fails on the segment. On the segment, sign-off meets setup
+(+15.8 ps) and hold (+2.6 ps) in both modes at every corner, static IR drop
+(VDD 1.83%, VSS 1.52%), DRC, LVS, equivalence, crossings, clocks and
+gate-level simulation. Flat timing passes all 43 items, the Liberty models
+meet flat timing within 10 ps on every compared arc, and the two-instance
+stack closes at SS, TT and FF. Of the project's own scripts only the tile
+views check fails: the tile's Liberty views give early clock-to-output up
+to 46.8 ps easier than flat timing at SS (the segment's figures come from
+flat timing, not from those arcs). Both open items stand in
+`signoff/pending` with their best figure and cause. The RTL is frozen at
+commit `67ff322`; figures below name their run records.
 
 ## Targets
 
@@ -51,8 +51,8 @@ segment cannot while its 'tool:' row is open, so no release is named. The RTL is
 | Clock skew | within 100 ps | 45.4 ps at SS (clk, flat timing), 52.2 ps (fabric_clk); segment registers within 21.7 ps of the tiles' mean arrival | runs/segment_closure.rst |
 | Cascade flops | within 30 ps at every corner | flat timing of the segment 19.9 / 16.6 / 15.2 ps (SS, TT, FF); tile 8.2 / 7.6 / 7.4 ps | runs/segment_closure.rst, runs/tile_signoff.rst |
 | Static IR drop | at most 3% (1% tile, 2% segment) | tile 0.37%; segment VDD 1.83%, VSS 1.52% | runs/tile_signoff.rst, runs/segment_closure.rst |
-| Liberty against flat timing | within 10 ps | 18 `scan_in` arcs over (up to 18.4 ps), every other compared arc within 10 ps | runs/segment_closure.rst |
-| Two-instance stack | setup and hold met at SS and FF | cascade setup +565.5 ps (SS), hold +118.0 ps (FF), on the segment's views; clock pins on the west edge | runs/segment_closure.rst |
+| Liberty against flat timing | within 10 ps | every compared arc within 10 ps at SS, TT and FF (checks 0.0 ps, clock-to-output up to 5.0 ps); 20 tied or unread bits have no arc | runs/segment_views.rst, runs/release_1_0.rst |
+| Two-instance stack | setup and hold met at SS and FF | cascade setup +559.7 ps (SS), hold +115.1 ps (FF), on the segment's views; clock pins on the west edge, cascade pins on their partners | runs/segment_views.rst, runs/release_1_0.rst |
 
 ## Layout of the repository
 
@@ -91,9 +91,9 @@ sign-off check, and ends with a line `ci: N passed, N failed`. It took 20
 minutes on 15 cores in a clean clone.
 
 `make signoff` rebuilds both levels to GDS from a clean checkout, runs
-`signoff run` on the tile and then the segment, and then the project's own
-scripts, listed in the specification's verification section. It takes hours
-and runs outside CI. Where the command itself cannot serve the design, the
+`signoff run` on the tile and then the segment, then the project's own
+scripts, listed in the specification's verification section, and last
+`make handoff`. It takes hours (2 h 40 min at release 1.0) and runs outside CI. Where the command itself cannot serve the design, the
 item stands in `signoff/pending` with a reason that starts with `tool:`, and
 a project script stands in for it.
 
