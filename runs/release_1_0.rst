@@ -83,7 +83,14 @@ the two runs together with the project's scripts used up the machine's
 items passed``). The segment's sign-off was then run again in the same
 checkout, alone, with the command of the ``make signoff`` step::
 
-   (the rerun was still going when this record was written; its verdict follows in the next revision)
+   SIGNOFF OPEN dsp_segment (not signed off): 28 passed; open: macros; not applicable: frozen, antenna, rebuilt, faults, record
+
+It took 50 min. The routing item passed (``PASS routing 6 of 6 items
+passed``), the deck found nothing beyond a stock block's, and the figures
+written to ``runs/signoff.csv`` equal the committed ones (setup +15.8 ps,
+hold +2.6 ps, 166.9 mW). So at release 1.0 the tile gives SIGNOFF PASS, the
+segment SIGNOFF OPEN with only its 'tool:' row open, and every project
+script passes except the tile views check.
 
 Release bars
 ------------
