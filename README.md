@@ -18,8 +18,10 @@ SRAMs on the west edge), run record `runs/segment_closure.rst`.
 **Release 1.0 is commit `74d9c57`. It is not signed off.** `make signoff`
 ran from a clean checkout at that commit (runs/release_1_0.rst) and rebuilt
 the same tile and segment databases as the closure run, sha for sha. The
-tile gives SIGNOFF PASS, and `signoff run --release` passes on it. The
-segment gives SIGNOFF OPEN with only the macro-overlap item open, on its
+tile gives SIGNOFF PASS, and `signoff run --release` passes on it. In the
+`make signoff` run the segment's routing item was killed for memory beside a
+concurrent `--release` run; run again alone in the same checkout, the segment gives
+SIGNOFF OPEN with only the macro-overlap item open, on its
 'tool:' row: the item compares bounding boxes, so each row driver in its
 tile's notch reads as an overlap. For the same reason `signoff run
 --release` fails on the segment. On the segment, sign-off meets setup
