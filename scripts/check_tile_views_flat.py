@@ -113,7 +113,8 @@ def lookup(index, values, load):
 
 
 def segment_derates(sdc):
-    """The global early and late derates of the segment's SDC, which sign-off applies to the views' delay arcs."""
+    """The derates that sign-off applies to the views' delay arcs: the segment SDC's global early and late derates,
+    replaced side by side by the cell-delay derates that it sets on the dsp_tile library cell."""
     text = sdc.read_text()
     found = {}
     for side in ("early", "late"):
@@ -121,7 +122,23 @@ def segment_derates(sdc):
         if not match:
             raise ViewError(f"{sdc}: no global set_timing_derate -{side}")
         found[side] = float(match.group(1))
-    return found
+    tile = dict(found)
+    binding = re.search(r"^\s*set\s+(\w+)\s+\[get_lib_cells\s+-quiet\s+\*/dsp_tile\]\s*$", text, re.M)
+    for line in text.splitlines():
+        words = line.split()
+        if not words or words[0] != "set_timing_derate":
+            continue
+        if re.fullmatch(r"\s*set_timing_derate\s+-(early|late)\s+[\d.]+\s*", line):
+            continue
+        other = re.fullmatch(r"\s*set_timing_derate\s+-cell_delay\s+-(early|late)\s+[\d.]+\s+\[get_lib_cells\s+\*/(\w+)\]\s*", line)
+        if other and other.group(2) != "dsp_tile":
+            continue
+        own = re.fullmatch(r"\s*set_timing_derate\s+-cell_delay\s+-(early|late)\s+([\d.]+)\s+\$(\w+)\s*", line)
+        if own and binding and own.group(3) == binding.group(1):
+            tile[own.group(1)] = float(own.group(2))
+            continue
+        raise ViewError(f"{sdc}: unread derate '{line.strip()}'")
+    return tile
 
 
 # FLAT TIMING
@@ -337,6 +354,7 @@ def main():
     args.segment_spef = readable_spef(args.segment_spef, args.out, "segment")
     try:
         derates = segment_derates(args.sdc)
+        print(f"derates on the tile's arcs from {args.sdc}: early {derates['early']:g}, late {derates['late']:g}")
         views = {corner: read_view(args.views / f"dsp_tile_{corner}.lib") for corner in args.corners}
     except ViewError as error:
         print(f"check_tile_views_flat: FAIL, {error}")

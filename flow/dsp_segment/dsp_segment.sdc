@@ -15,6 +15,20 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
+# The tile's Liberty views hold one clock-to-output table an arc, written from
+# its late paths without derates. Along each path inside the tile the early
+# side also sees the derated, smaller slews, so that in flat timing of the
+# routed segment an early arc takes 0.89 to 0.91 of its table at SS, TT and
+# FF, where the global derate gives 0.95 (scripts/check_tile_views_flat.py).
+# The tile's arcs therefore take an early derate of 0.90 and keep the global
+# late one. The tile is a library cell only where its views are read, and not
+# in flat timing, hence the test.
+set tile_cells [get_lib_cells -quiet */dsp_tile]
+if {[llength $tile_cells]} {
+    set_timing_derate -cell_delay -early 0.90 $tile_cells
+    set_timing_derate -cell_delay -late 1.05 $tile_cells
+}
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [get_ports {casc_out_data[*] casc_out_valid}]

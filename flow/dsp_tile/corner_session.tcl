@@ -37,8 +37,14 @@ proc tile_load_corner {corner stage {drivers 1}} {
     # The views leave out the input drivers, because write_timing_model
     # counts the clock pin's driving cell into every arc. They leave out the
     # port delays as well, which the model does not use, so that the views can
-    # set their own without replacing a delay that has a reference pin.
-    set skipped [expr {$drivers ? {} : {set_driving_cell set_input_delay set_output_delay}}]
+    # set their own without replacing a delay that has a reference pin. They
+    # leave out the output loads too: write_timing_model times the outputs
+    # with the SDC's load still on the port, but takes the driver's own delay
+    # out at the wire's load alone before it adds the table's load, so each
+    # clock-to-output arc carried the driver's delay into the SDC load twice
+    # (27.8 ps on fab_result[6] at SS, 10 fF). A lower set_load on a port
+    # does not replace the SDC's in this OpenSTA, so the load is never set.
+    set skipped [expr {$drivers ? {} : {set_driving_cell set_input_delay set_output_delay set_load}}]
     foreach command $skipped {
         rename ::$command ::tile_$command
         proc ::$command {args} {}
