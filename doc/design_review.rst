@@ -112,11 +112,11 @@ their ``+test`` argument. A cover that does not exist yet is marked planned.
        by buffer and wire only.
      - clock insertion and skew in ``scripts/flat_timing.py``, flat timing
        at SS and FF
-     - covered: flat timing of the routed segment gives 539.3 ps of
-       insertion and 45.4 ps of skew at SS, and the segment registers lie
-       within 21.7 ps (SS), 14.2 ps (TT) and 16.9 ps (FF) of the tiles' mean
+     - covered: flat timing of the routed segment gives 549.8 ps of
+       insertion and 45.0 ps of skew at SS, and the segment registers lie
+       within 25.5 ps (SS), 18.6 ps (TT) and 21.5 ps (FF) of the tiles' mean
        arrival, since the target takes the tile's latency with its pin driven
-       by the tile tap (run record "Closure of the routed segment")
+       by the tile tap (run record "Closure sign-off on the new tile views")
    * - R11
      - The cascade flop window added up to 40 ps against 30 (10 ps between
        tile pins at SS only, 30 ps inside the tile). The 65 flops also did not
@@ -175,8 +175,8 @@ their ``+test`` argument. A cover that does not exist yet is marked planned.
        from the west edge, cascade pins at identical offsets)
      - covered: ``clk`` on M6 and ``fabric_clk`` on M4 at x 0 to 0.384 um on
        the west edge, 65 of 65 cascade pins land on each other, stack setup
-       +565.5 ps (SS) and hold +118.0 ps (FF) on the segment's views (run
-       record "Closure of the routed segment")
+       +565.2 ps (SS) and hold +110.1 ps (FF) on the segment's views (run
+       record "Closure sign-off on the new tile views")
    * - S3
      - After a fabric reset alone, the front end restarted its sequence bit
        while the main side kept its record, so the first register access

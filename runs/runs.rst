@@ -172,3 +172,22 @@ figure.
      - 0
      - none beyond a stock block's
      - same databases as the closure run
+   * - :doc:`tile_views_load`
+     - tile
+     - views written again from the signed-off tile, against flat timing of
+       the closure segment
+     - -
+     - -
+     - -
+     - -
+     - -
+     - same tile database
+   * - :doc:`closure_signoff`
+     - both
+     - ``make signoff`` from a clean checkout on the new tile views
+     - +11.2 (segment), +11.3 (tile)
+     - 0
+     - +1.6 (segment), +6.7 (tile)
+     - 0
+     - none beyond a stock block's
+     - 4,626.4 um2 segment cell area (sign-off); tile database unchanged

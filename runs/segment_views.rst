@@ -107,7 +107,8 @@ without derates, in the tile alone and in flat timing:
 So the early side of a tile arc is shorter in place than the derated late
 side by more than the segment's 5% derates can express, and sign-off reads
 one Liberty view per corner for a hardened block. We did not settle whether
-the model's tables also carry an offset of their own. The row stays in
+the model's tables also carry an offset of their own. (They did: the tables counted the
+SDC's output load twice, see :doc:`tile_views_load`.) The row stays in
 ``signoff/pending``. The segment's own timing figures come from flat timing
 and do not rest on these arcs.
 

@@ -10,51 +10,49 @@ request/acknowledge register port on the fabric clock. The fabric stacks the
 segment up every DSP column, and the cascade runs from one abutted segment
 to the next.
 
-![Routed segment](runs/segment_closure.png)
+![Routed segment](runs/closure_signoff.png)
 
 The routed segment (128.2 x 640.5 um, tiles to the east of the strip, buffer
-SRAMs on the west edge), run record `runs/segment_closure.rst`.
+SRAMs on the west edge), run record `runs/closure_signoff.rst`.
 
-**Release 1.0 is commit `74d9c57`. It is not signed off.** `make signoff`
-ran from a clean checkout at that commit (runs/release_1_0.rst) and rebuilt
-the same tile and segment databases as the closure run, sha for sha. The
-tile gives SIGNOFF PASS, and `signoff run --release` passes on it. In the
-`make signoff` run the segment's routing item was killed for memory beside a
-concurrent `--release` run; run again alone in the same checkout, the segment gives
-SIGNOFF OPEN with only the macro-overlap item open, on its
+**Closure status.** `make signoff` ran from a clean checkout of commit
+`1765cda` (runs/closure_signoff.rst). The tile gives SIGNOFF PASS. The
+segment gives SIGNOFF OPEN with only the macro-overlap item open, on its
 'tool:' row: the item compares bounding boxes, so each row driver in its
-tile's notch reads as an overlap. For the same reason `signoff run
---release` fails on the segment. On the segment, sign-off meets setup
-(+15.8 ps) and hold (+2.6 ps) in both modes at every corner, static IR drop
-(VDD 1.83%, VSS 1.52%), DRC, LVS, equivalence, crossings, clocks and
-gate-level simulation. Flat timing passes all 43 items, the Liberty models
-meet flat timing within 10 ps on every compared arc, and the two-instance
-stack closes at SS, TT and FF. Of the project's own scripts only the tile
-views check fails: the tile's Liberty views give early clock-to-output up
-to 46.8 ps easier than flat timing at SS (the segment's figures come from
-flat timing, not from those arcs). Both open items stand in
-`signoff/pending` with their best figure and cause. The RTL is frozen at
-commit `67ff322`; figures below name their run records.
+tile's notch reads as an overlap, and `scripts/check_floorplan.py` stands in
+for it. The run ends `signoff: 21 passed, 1 failed`; the failed step is
+that OPEN verdict, since the step passes only on SIGNOFF PASS. Every project
+script passes: flat timing (43 of 43 items), the tile's and the segment's
+Liberty views against flat timing, the stack, scan shift, four-state,
+floorplan and Vt checks, and the hand-off. On the segment, sign-off meets
+setup (+11.2 ps) and hold (+1.6 ps) in both modes at every corner, static IR
+drop (VDD 1.83%, VSS 1.52%), DRC, LVS, equivalence, crossings, clocks and
+gate-level simulation. The segment is not signed off while its 'tool:' row
+stands, and for the same reason `signoff run --release` fails on it.
+
+Release 1.0 is commit `74d9c57` (runs/release_1_0.rst), built before the
+tile views' fix, and is not signed off either. The RTL is frozen at commit
+`67ff322`; figures below name their run records.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Main clock at SS, tile | 1,111 ps | sign-off: +11.3 ps setup at SS, +6.7 ps hold at FF | runs/tile_signoff.rst |
-| Main clock at SS, segment | 1,111 ps | sign-off: +15.8 ps setup, +2.6 ps hold (both modes, SS to FF); flat timing: +12.0 ps setup at SS, +7.4 ps hold at FF | runs/segment_closure.rst |
+| Main clock at SS, segment | 1,111 ps | sign-off: +11.2 ps setup, +1.6 ps hold (both modes, SS to FF); flat timing: +12.0 ps setup at SS, +7.4 ps hold at FF | runs/closure_signoff.rst |
 | FMA latency, operand registers to result port | at most 8 cycles | 7 cycles | doc/interface.rst, testbench |
 | Throughput | 16 FMA per cycle | 16.0 per cycle (`FIGURE fma_per_cycle`) | testbench run `workload` |
 | Tile utilization (core less notch) | 58% | 59.4% | runs/tile_signoff.rst |
-| SLVT share | at most 28% | 14.2% of the whole macro (255,496 cells); tile 16.1% | runs/segment_closure.rst |
+| SLVT share | at most 28% | 14.2% of the whole macro (255,577 cells); tile 16.1% | runs/closure_signoff.rst, runs/tile_signoff.rst |
 | Tile outline | about 4:3 | 100 x 75 um | runs/tile_outline.rst |
 | Segment outline | about 5:1 | 128.2 x 640.5 um (5.0) | runs/segment_anchors.rst |
 | Channel between tiles | at most 10 um | 5.064 um | runs/segment_anchors.rst |
-| Clock insertion at SS | at most 600 ps | 539.3 ps, flat timing of the routed segment (tile pins 306.5 ps against the 320 ps share, tiles 232.8 ps against 250) | runs/segment_closure.rst |
-| Clock skew | within 100 ps | 45.4 ps at SS (clk, flat timing), 52.2 ps (fabric_clk); segment registers within 21.7 ps of the tiles' mean arrival | runs/segment_closure.rst |
-| Cascade flops | within 30 ps at every corner | flat timing of the segment 19.9 / 16.6 / 15.2 ps (SS, TT, FF); tile 8.2 / 7.6 / 7.4 ps | runs/segment_closure.rst, runs/tile_signoff.rst |
-| Static IR drop | at most 3% (1% tile, 2% segment) | tile 0.37%; segment VDD 1.83%, VSS 1.52% | runs/tile_signoff.rst, runs/segment_closure.rst |
-| Liberty against flat timing | within 10 ps | every compared arc within 10 ps at SS, TT and FF (checks 0.0 ps, clock-to-output up to 5.0 ps); 20 tied or unread bits have no arc | runs/segment_views.rst, runs/release_1_0.rst |
-| Two-instance stack | setup and hold met at SS and FF | cascade setup +559.7 ps (SS), hold +115.1 ps (FF), on the segment's views; clock pins on the west edge, cascade pins on their partners | runs/segment_views.rst, runs/release_1_0.rst |
+| Clock insertion at SS | at most 600 ps | 549.8 ps, flat timing of the routed segment (tile pins 314.9 ps against the 320 ps share, tiles 232.8 ps against 250) | runs/closure_signoff.rst |
+| Clock skew | within 100 ps | 45.0 ps at SS (clk, flat timing), 52.3 ps (fabric_clk); segment registers within 25.5 / 18.6 / 21.5 ps (SS, TT, FF) of the tiles' mean arrival | runs/closure_signoff.rst |
+| Cascade flops | within 30 ps at every corner | flat timing of the segment 17.4 / 15.2 / 14.2 ps (SS, TT, FF); tile 8.2 / 7.6 / 7.4 ps | runs/closure_signoff.rst, runs/tile_signoff.rst |
+| Static IR drop | at most 3% (1% tile, 2% segment) | tile 0.37%; segment VDD 1.83%, VSS 1.52% | runs/tile_signoff.rst, runs/closure_signoff.rst |
+| Liberty against flat timing | within 10 ps | segment models: every compared arc within 10 ps at SS, TT and FF (checks 0.0 ps, clock-to-output within 3.7 ps), 20 tied or unread bits have no arc; tile views: every arc within 10 ps (at most 5.6 ps easier) | runs/closure_signoff.rst, runs/tile_views_load.rst |
+| Two-instance stack | setup and hold met at SS and FF | cascade setup +565.2 ps (SS), hold +110.1 ps (FF), on the segment's views; clock pins on the west edge, cascade pins on their partners | runs/closure_signoff.rst |
 
 ## Layout of the repository
 
@@ -95,9 +93,10 @@ minutes on 15 cores in a clean clone.
 `make signoff` rebuilds both levels to GDS from a clean checkout, runs
 `signoff run` on the tile and then the segment, then the project's own
 scripts, listed in the specification's verification section, and last
-`make handoff`. It takes hours (2 h 40 min at release 1.0) and runs outside CI. Where the command itself cannot serve the design, the
-item stands in `signoff/pending` with a reason that starts with `tool:`, and
-a project script stands in for it.
+`make handoff`. It takes hours (2 h 36 min in runs/closure_signoff.rst) and
+runs outside CI. Where the command itself cannot serve the design, the item
+stands in `signoff/pending` with a reason that starts with `tool:`, and a
+project script stands in for it.
 
 The sign-off command's macro-overlap item compares bounding boxes, so each
 row driver in its tile's notch reads as an overlap. That item stays open as
