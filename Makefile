@@ -103,11 +103,13 @@ segment-final: segment-guard
 # HAND-OFF VIEWS
 # The Liberty models come from one flat OpenSTA session per corner, run side by
 # side, and the other views from one OpenROAD session after them, which writes
-# SOURCE.txt last to mark a complete set.
+# SOURCE.txt last to mark a complete set. SOURCE.txt names the database and a
+# hash of the writer's scripts and SDCs, so that a change to any of them
+# writes the views again.
 SEGMENT_VIEWS ?= $(CURDIR)/build/dsp_segment/views
 SEGMENT_VIEW_WORK ?= $(CURDIR)/build/dsp_segment/views_work
 SEGMENT_VIEW_STAGE ?= 6_final
-SEGMENT_VIEW_SOURCE = $(SEGMENT_VIEW_STAGE) $(shell sha256sum $(SEGMENT_RESULTS)/$(SEGMENT_VIEW_STAGE).odb 2>/dev/null | cut -d' ' -f1) $(shell cat flow/dsp_segment/write_views.tcl flow/dsp_segment/dsp_segment_func.sdc | sha256sum | cut -c1-16)
+SEGMENT_VIEW_SOURCE = $(SEGMENT_VIEW_STAGE) $(shell sha256sum $(SEGMENT_RESULTS)/$(SEGMENT_VIEW_STAGE).odb 2>/dev/null | cut -d' ' -f1) $(shell cat flow/dsp_segment/write_views.tcl flow/dsp_segment/model_drivers.tcl flow/dsp_segment/dsp_segment_func.sdc flow/dsp_segment/dsp_segment.sdc | sha256sum | cut -c1-16)
 SEGMENT_STACK_OUT ?= build/stack_check
 SEGMENT_VIEWS_FLAT_OUT ?= build/check_views_flat
 
