@@ -63,7 +63,7 @@ SS the first clock buffer's input slew is 28.30 ps at the early side and
 than the 5%, and along a path of a dozen cells the early arrival ends well
 below 0.95 of the underated table. In flat timing the earliest arcs take
 0.893 (SS), 0.898 (TT) and 0.896 (FF) of their table on ``fab_result``, and
-0.907 and 0.908 on ``casc_out``.
+0.906 to 0.909 on ``casc_out`` (its worst arc at each corner).
 
 Fix: the segment's SDCs (``dsp_segment.sdc``, which the functional and flow
 SDCs source, and ``dsp_segment_shift.sdc``) give the ``dsp_tile`` library
