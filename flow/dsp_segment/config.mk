@@ -113,6 +113,10 @@ export SETUP_SLACK_MARGIN = 0
 # The hold ECO times the routed segment flat, with the tile netlist of the views and the tile's own parasitics.
 export TILE_SPEF ?= $(PROJECT_ROOT)/build/dsp_tile/results/asap7/dsp_tile/base/6_final.spef
 export POST_DETAIL_ROUTE_TCL = $(SEGMENT_FLOW)/eco_hold.tcl
+# After routing, the driver of every net with a pin within 15% of its slew limit at the slow corner on the extracted
+# wires goes one size up: with the 10% margin at global route, two strip nets still came out at 336 and 326 ps after
+# detailed routing, against 320, and the flow's extraction is not sign-off's.
+export SLEW_ECO_MARGIN = 15
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(SEGMENT_FLOW)/final_report_setup.tcl

@@ -2,12 +2,17 @@ namespace eval eco_hold {
   variable folder [file dirname [file normalize [info script]]]
 }
 
-# HOLD ECO
+# HOLD AND SLEW ECO
 # Repair at global routing works on estimated wires and on the tile's views, and flat timing of the routed segment
 # (tile netlists with their own parasitics) found hold misses at FF on tile input registers that sign-off on the views
 # passed. Every segment-level pin that lies within the margin of a hold miss in flat timing at the fast corner, in
 # either mode, gets delay buffers in front of it, and the nets that changed are routed again. An endpoint inside a
 # tile is repaired at the tile pin through which its data enters.
+# Slew works the same way: repair at global routing met the slew limit with 10% in hand on estimated wires, and
+# sign-off still found single-load strip nets of 125 to 144 um, each behind a BUFx2, at up to 336 ps against 320 on the
+# extracted wires. Every net with a pin within SLEW_ECO_MARGIN percent of its slew limit at the slow corner, on the
+# extracted wires of the routed segment, gets its driver one size up (about twice the drive, same function and
+# threshold voltage), and the nets of that driver are routed again.
 set hold_margin 8.0
 set buffer_step 9.0
 set buffer_cell BUFx2_ASAP7_75t_R
@@ -20,6 +25,7 @@ proc eco_hold::short_endpoints {margin} {
   set listing [file join $::env(RESULTS_DIR) 5_2_hold_eco.txt]
   set ::env(HOLD_ECO_SPEF) [file join $::env(RESULTS_DIR) 5_2_hold_eco.spef]
   set ::env(HOLD_ECO_NETLIST) [file join $::env(RESULTS_DIR) 5_2_hold_eco.v]
+  set ::env(HOLD_ECO_SLEW) [file join $::env(RESULTS_DIR) 5_2_hold_eco_slew.txt]
   write_db $routed
   exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
     [file join $eco_hold::folder eco_hold_timing.tcl] >@ stdout 2>@ stderr
@@ -39,19 +45,106 @@ proc eco_hold::short_endpoints {margin} {
     lappend found $pin $slack
   }
   close $handle
-  file delete $routed $listing $::env(HOLD_ECO_SPEF) $::env(HOLD_ECO_NETLIST)
+  set ::eco_hold::slow_pins {}
+  set handle [open $::env(HOLD_ECO_SLEW)]
+  while {[gets $handle line] >= 0} {
+    lassign $line name slew limit
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      error "slew ECO: the timer does not know $name"
+    }
+    lappend ::eco_hold::slow_pins $pin $slew $limit
+  }
+  close $handle
+  file delete $routed $listing $::env(HOLD_ECO_SPEF) $::env(HOLD_ECO_NETLIST) $::env(HOLD_ECO_SLEW)
   return $found
+}
+
+# The next size up of a cell: the same name with about twice the drive (the smallest drive of at least twice the
+# present one, or the largest there is), the same threshold voltage, and not barred by DONT_USE_CELLS.
+proc eco_hold::larger_master {master} {
+  set pattern {^(.+)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$}
+  if {![regexp $pattern [$master getName] -> base drive fast vt]} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  set largest ""
+  set largest_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set name [$other getName]
+      if {![regexp $pattern $name -> other_base other_drive other_fast other_vt]
+          || $other_base ne $base || $other_vt ne $vt || $other_drive <= $drive} {
+        continue
+      }
+      set barred 0
+      foreach barred_pattern $::env(DONT_USE_CELLS) {
+        if {[string match $barred_pattern $name]} {
+          set barred 1
+        }
+      }
+      if {$barred} {
+        continue
+      }
+      if {$other_drive >= 2 * $drive && ($best eq "" || $other_drive < $best_drive
+                                          || ($other_drive == $best_drive && $other_fast eq "f"))} {
+        set best $other
+        set best_drive $other_drive
+      }
+      if {$other_drive > $largest_drive} {
+        set largest $other
+        set largest_drive $other_drive
+      }
+    }
+  }
+  if {$best eq ""} {
+    return $largest
+  }
+  return $best
 }
 
 set block [ord::get_db_block]
 set short [eco_hold::short_endpoints $hold_margin]
 puts "Hold ECO: [expr {[llength $short] / 2}] pins within $hold_margin ps of a hold miss at the fast corner in flat timing"
+puts "Slew ECO: [expr {[llength $eco_hold::slow_pins] / 3}] pins within $::env(SLEW_ECO_MARGIN)% of their slew limit at the slow corner"
 
-if {[llength $short]} {
+if {[llength $short] || [llength $eco_hold::slow_pins]} {
   # EDITS
   global_route -start_incremental
   set changed_nets {}
   set added 0
+  set resized {}
+  foreach {pin slew limit} $eco_hold::slow_pins {
+    set net [get_nets -quiet -of_objects $pin]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $drivers] != 1} {
+      puts [format "Slew ECO: %s at %.1f ps of %.1f has no single driving instance pin, left as it is" \
+              [get_full_name $pin] $slew $limit]
+      continue
+    }
+    set driver [sta::sta_to_db_pin [lindex $drivers 0]]
+    set inst [$driver getInst]
+    if {[lsearch -exact $resized [$inst getName]] >= 0} {
+      continue
+    }
+    set master [$inst getMaster]
+    set larger [expr {[$master isBlock] ? "" : [eco_hold::larger_master $master]}]
+    if {$larger eq ""} {
+      puts [format "Slew ECO: %s at %.1f ps of %.1f: its driver %s (%s) has no larger size, left as it is" \
+              [get_full_name $pin] $slew $limit [$inst getName] [$master getName]]
+      continue
+    }
+    puts [format "Slew ECO: %s at %.1f ps of %.1f: driver %s %s -> %s" [get_full_name $pin] $slew $limit \
+            [$inst getName] [$master getName] [$larger getName]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend changed_nets [[$iterm getNet] getName]
+      }
+    }
+    replace_cell [$inst getName] [$larger getName]
+    lappend resized [$inst getName]
+  }
   foreach {pin slack} $short {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL"} {
@@ -71,10 +164,12 @@ if {[llength $short]} {
   }
 
   # PLACEMENT
-  # Only the new buffers move. Every other cell is locked for the legalizer and released after it.
+  # Only the new buffers and the resized drivers move. Every other cell is locked for the legalizer and released after
+  # it.
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match hold_eco* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match hold_eco* [$inst getName]]
+        && [lsearch -exact $resized [$inst getName]] < 0} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -99,4 +194,5 @@ if {[llength $short]} {
   }
   detailed_route {*}$route_args
   puts "Hold ECO: added $added buffers"
+  puts "Slew ECO: resized [llength $resized] drivers"
 }

@@ -42,7 +42,10 @@ add_pdn_stripe -grid segment -layer M6 -width $m6_width -spacing $m6_spacing -pi
 add_pdn_stripe -grid segment -layer M6 -width $m6_width -spacing $m6_spacing -pitch $die_height -offset $south_offset -number_of_straps 1
 add_pdn_stripe -grid segment -layer M6 -width $north_width -spacing $m6_spacing -pitch $die_height -offset $north_offset -number_of_straps 1
 add_pdn_stripe -grid segment -layer M7 -width 0.288 -spacing 0.096 -pitch 5.76 -offset 1.2
-add_pdn_stripe -grid segment -layer M8 -width 1.6 -spacing 0.4 -pitch 10.24 -offset 2.0
+# M8 carries the current across the strip from the bump straps to the SRAMs' M7 straps: at a 10.24 um pitch it held
+# about 8 of the 14 mV of static drop at the SRAM of row 7 (two pairs of 1.6 um over 17 um, 2 mA each). No signal
+# routes on M8, so the pairs stand twice as dense.
+add_pdn_stripe -grid segment -layer M8 -width 1.6 -spacing 0.4 -pitch 5.12 -offset 2.0
 add_pdn_stripe -grid segment -layer M9 -width 1.6 -spacing 0.4 -pitch 10.24 -offset 2.0
 
 add_pdn_connect -grid segment -layers {M1 M2}
