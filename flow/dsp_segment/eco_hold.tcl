@@ -192,7 +192,41 @@ if {[llength $short] || [llength $eco_hold::slow_pins]} {
   if {[info exists ::env(OR_SEED)]} {
     lappend route_args -or_seed $::env(OR_SEED)
   }
-  detailed_route {*}$route_args
+  # The router can stop in its first pass with DRT-1231, a pin without an access point, on a net that the edits did not
+  # touch. The wires of each net so named are taken up too and the router runs again, at most three times.
+  set attempt 0
+  while {1} {
+    set route_log [file join $::env(REPORTS_DIR) 5_route_hold_eco_attempt_$attempt.log]
+    log_begin $route_log
+    set failed [catch {detailed_route {*}$route_args} message]
+    log_end
+    if {!$failed} {
+      break
+    }
+    set handle [open $route_log]
+    set text [read $handle]
+    close $handle
+    set pins [regexp -all -inline -- {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {![llength $pins] || [incr attempt] > 3} {
+      error "hold and slew ECO: detailed routing failed: $message"
+    }
+    foreach {all name} $pins {
+      set split [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "hold and slew ECO: no instance for the pin $name that the router named"
+      }
+      set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "hold and slew ECO: the pin $name that the router named is not connected"
+      }
+      puts "Hold and slew ECO: $name has no access point; the wires of [[$iterm getNet] getName] are taken up"
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
   puts "Hold ECO: added $added buffers"
   puts "Slew ECO: resized [llength $resized] drivers"
 }
