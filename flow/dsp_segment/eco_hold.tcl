@@ -193,17 +193,26 @@ if {[llength $short] || [llength $eco_hold::slow_pins]} {
     lappend route_args -or_seed $::env(OR_SEED)
   }
   # The router can stop in its first pass with DRT-1231, a pin without an access point, on a net that the edits did not
-  # touch. The wires of each net so named are taken up too and the router runs again, at most three times.
+  # touch. The wires of each net so named are taken up too and the router runs again, at most three times. The router
+  # names the pin only in the log, which is the stage's log in the flow and the run's log under 'make run'.
+  set route_log [file join $::env(LOG_DIR) 5_2_route.tmp.log]
+  if {![file exists $route_log] && [info exists ::env(RUN_LOG_NAME_STEM)]} {
+    set route_log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  }
+  if {![file exists $route_log]} {
+    error "hold and slew ECO: the log $route_log does not exist"
+  }
   set attempt 0
   while {1} {
-    set route_log [file join $::env(REPORTS_DIR) 5_route_hold_eco_attempt_$attempt.log]
-    log_begin $route_log
-    set failed [catch {detailed_route {*}$route_args} message]
-    log_end
-    if {!$failed} {
+    flush stdout
+    set start [file size $route_log]
+    if {![catch {detailed_route {*}$route_args} message]} {
       break
     }
+    flush stdout
+    after 2000
     set handle [open $route_log]
+    seek $handle $start
     set text [read $handle]
     close $handle
     set pins [regexp -all -inline -- {DRT-1231\] Pin (\S+) does not have access point} $text]
