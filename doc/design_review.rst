@@ -219,8 +219,9 @@ their ``+test`` argument. A cover that does not exist yet is marked planned.
        1.15 to 2.60% on VSS, against 1.92% and 1.15% for the stated one
        (run record "Segment area recovery").
      - ``ir`` in sign-off of the final segment
-     - open: VDD 2.0044% at ``u_ram[7]`` in the clean run, an SRAM supply
-       path item listed in ``signoff/pending``
+     - closed: VDD 1.20% and VSS 0.82% in ``make signoff`` at ``5c8a912``,
+       with the M8 pairs at a 5.12 um pitch (2.0044% on VDD at ``u_ram[7]``
+       in the clean run at ``ea49ba4``)
    * - O2
      - The segment is 12 x 50 + 15.936 um tall, so a 50 um bump array cannot
        line up with every segment of a column. Each segment sees another

@@ -256,12 +256,19 @@ Power grid
      - full height, over the tiles and drivers
    * - M8
      - 1.6
-     - 10.24
+     - 5.12
      - full width
    * - M9
      - 1.6
      - 10.24
      - full height, the supply pins
+
+M8 carries the SRAMs' current across the strip from the VDD bump straps
+(x = 24.48 um) to the SRAMs' M7 straps. At a 10.24 um pitch it held about
+8 mV of the 14 mV of static drop at the SRAM of row 7, by the currents that
+sign-off's analysis of the rebuild of 93c2f45 gives and the sheet
+resistance of the layer, so the pairs stand at 5.12 um. No signal is routed
+on M8.
 
 The M6 pitch is a ninth of the tile pitch (8.555 um) and the pairs are
 centred on the channels, so every channel holds one VDD and VSS pair. One

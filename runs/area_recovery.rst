@@ -8,8 +8,10 @@ buffers and delay cells. This record covers the work that took the die to
 76,850 um2 (-6.4%) and the segment's cells to 4,172.8 um2, with the tile
 database (``6_final`` sha256 ``d84a7b43``) and the RTL unchanged. ``make
 signoff`` from a clean checkout of ``ea49ba4`` reached the area and every
-timing target, and missed three items by small margins, which the last two
-sections cover.
+timing target, and missed three items by small margins. The slew ECO and
+the denser M8 pairs of ``5c8a912`` cleared the two that remained, and its
+clean ``make signoff`` failed only on the pending rows of those items, now
+removed (last section).
 
 .. image:: area_recovery.png
    :width: 200
@@ -341,3 +343,131 @@ and DRC, LVS and the mutants pass. In detail:
   the stack (+569.1 ps setup at SS, +113.4 ps hold at FF), the floorplan
   check, the Vt share (14.4%), the segment's views against flat timing,
   scan shift, four-state and the hand-off.
+
+Clean run at 5c8a912
+--------------------
+
+Two changes followed from the rebuild of ``93c2f45``:
+
+- Slew ECO (``flow/dsp_segment/eco_hold.tcl``, ``eco_hold_timing.tcl``).
+  The post-route ECO extracts the routed segment and lists every pin whose
+  slew at the slow corner lies within ``SLEW_ECO_MARGIN`` (15%) of its
+  limit. The driver of each such net goes one size up (about twice the
+  drive, same function and Vt), and its nets are routed again with the hold
+  ECO's buffers. On the rebuild's routed database the flow's extraction gave
+  the same slews as sign-off's (``place7003/A`` 335.78 ps in both), and a
+  standalone run of the ECO there resized six drivers; the router then
+  stopped with DRT-1231 on a scan-enable pin 15 um from the nearest of them.
+  The ECO now reads the pin from the router's log, takes up that net's wires
+  and routes again (at most three times); the second pass ended with 0
+  violations, and the smallest slew slack at SS was then 11.8 ps, at a tile
+  pin (63.2 ps of 75).
+- M8 at a 5.12 um pitch (``flow/dsp_segment/pdn.tcl``). In sign-off's
+  analysis of the rebuild, the SRAM of row 7 drew its VDD current over M8
+  from the bump straps at x = 24.48 um: about 2 mA in each of two 1.6 um
+  pairs over 17 um, about 8 of the 14 mV. No signal is routed on M8. An
+  analysis of the rebuild's database with its grid regenerated both ways
+  (own PSM session, uniform activity, not sign-off) gave 7.71 mV at 10.24 um
+  and 4.52 mV at 5.12 um at the same SRAM pin.
+
+``make signoff`` (``JOBS=4``) ran in a fresh clone of ``5c8a912`` with an
+empty ``build/`` from 14:52 to 17:04 (2 h 12 min). The tile rebuilt sha for
+sha (``d84a7b43``, ``SIGNOFF PASS dsp_tile: 27 passed``), and ``signoff run
+--release`` on it gave ``SIGNOFF PASS dsp_tile: 28 passed`` (13 min). The
+segment is ``6_final`` sha256 ``98a446f4``. The ECO listed 8 pins, resized
+7 drivers and added 2 hold buffers, and the router needed no second pass.
+The run ended ``signoff: 21 passed, 1 failed``, the segment's sign-off::
+
+   FAIL  electrical   13 of 15 items passed, 233 s
+           fail pending/slew/func/SS: nothing fails under the pending row dsp_segment:electrical:slew/func/SS: remove the row
+           fail pending/slew/shift/SS: nothing fails under the pending row dsp_segment:electrical:slew/shift/SS: remove the row
+   OPEN  macros       14 of 15 items passed, 801 s
+   FAIL  ir           2 of 3 items passed, 873 s
+           fail pending/drop/VDD: nothing fails under the pending row dsp_segment:ir:drop/VDD: remove the row
+   SIGNOFF FAIL dsp_segment (not signed off): 26 passed; failed: ir, electrical; open: macros; not applicable: frozen, antenna, rebuilt, faults, record
+
+So slew and drop passed, and only their pending rows failed. The rows are
+removed, and ``signoff/pending`` holds the macro-overlap row alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1 (``a95d360d``)
+     - Clean run at ``ea49ba4`` (``589a2485``)
+     - Clean run at ``5c8a912`` (``98a446f4``)
+   * - die
+     - 82,129 um2
+     - 76,849 um2
+     - 76,849 um2
+   * - segment cell area (sign-off)
+     - 4,626.4 um2
+     - 4,172.8 um2
+     - 4,182.2 um2
+   * - hold cells
+     - 8,656, 631.0 um2
+     - 4,882, 488.8 um2
+     - 4,838, 487.9 um2 (3,270 on flop SI pins)
+   * - clock buffers and delay cells
+     - 1,005 and 805, 490.3 um2
+     - 1,008 and 114, 187.5 um2
+     - 1,008 and 115, 187.6 um2
+   * - signal wire
+     - 271.3 mm
+     - 250.5 mm
+     - 249.2 mm
+   * - power (TT, workload)
+     - 166.9 mW
+     - 164.3 mW
+     - 164.4 mW
+   * - sign-off setup (SS) and hold (FF)
+     - +11.2 ps, +1.6 ps
+     - +12.9 ps, +4.3 ps
+     - +4.2 ps, +5.4 ps
+   * - flat setup (SS) and hold (FF)
+     - +12.0 ps, +7.4 ps
+     - +12.0 ps, +7.4 ps
+     - +7.4 ps, +7.4 ps
+   * - insertion, tile pins, tile share (SS)
+     - 549.8, 314.9, 232.8 ps
+     - 536.4, 299.9, 232.7 ps
+     - 545.2, 311.3, 232.7 ps
+   * - skew (SS), segment registers off the tiles' mean (SS, TT, FF)
+     - 45.0 ps; 25.5, 18.6, 21.5 ps
+     - 45.8 ps; 25.2, 16.7, 22.8 ps
+     - 43.2 ps; 23.2, 15.8, 20.2 ps
+   * - cascade window (SS, TT, FF)
+     - 17.4, 15.2, 14.2 ps
+     - 16.5, 15.5, 15.2 ps
+     - 16.5, 14.4, 13.4 ps
+   * - static drop VDD, VSS
+     - 1.83%, 1.52%
+     - 2.0044%, 1.1646%
+     - 1.20%, 0.82%
+   * - worst slew against its limit (SS)
+     - within
+     - 329.2 ps of 320
+     - within
+   * - two-instance stack, cascade setup (SS) and hold (FF)
+     - +565.2, +110.1 ps
+     - +568.6, +113.9 ps
+     - +568.0, +113.2 ps
+   * - SLVT share
+     - 14.2%
+     - 14.4% of 251,025 cells
+     - 14.4% of 251,079 cells
+
+Every project script passed: flat timing (43 of 43 items), the tile's flat
+clocks (16 of 16), both floorplan checks, the Vt share, the stack, both
+views checks (the tile views within 10 ps of flat timing for every arc,
+``rst_n`` included), scan shift through every chain (8,304 cycles),
+four-state on RTL and netlist, the committed feed points and the hand-off.
+DRC and LVS pass, DRC with 0 markers beyond a stock block's.
+
+The tile pins' clock arrival rose from 299.9 to 311.3 ps at SS, under the
+320 ps share, and flat setup fell from +12.0 to +7.4 ps. Neither was traced
+in this run. The M8 pairs lie directly above the M7 clock trunk, so
+doubling them adds capacitance to the trunk's wires in extraction; that is
+a likely cause, and it was not measured. Sign-off's setup margin is thin
+(+4.2 ps at SS in functional mode).
+

@@ -236,3 +236,13 @@ figure.
      - 0
      - none beyond a stock block's
      - 4,181.5 um2 segment cells, die 76,849 um2; fails ir and electrical
+   * - :doc:`area_recovery` clean run at ``5c8a912`` (slew ECO, M8 at 5.12 um)
+     - both
+     - ``make signoff`` from a clean checkout, to GDS and sign-off
+     - +4.2 (segment), +7.4 (flat, SS), +11.3 (tile)
+     - 0
+     - +5.4 (segment), +7.4 (flat, FF), +6.7 (tile)
+     - 0
+     - none beyond a stock block's
+     - 4,182.2 um2 segment cells, die 76,849 um2; VDD drop 1.20%, no slew
+       miss; fails only on the three pending rows that it cleared

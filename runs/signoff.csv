@@ -4,20 +4,20 @@ dsp_segment,bench_fma_per_cycle,16
 dsp_segment,bench_slices,16
 dsp_segment,bench_window_end_ns,3198
 dsp_segment,bench_window_start_ns,1198.2
-dsp_segment,cell_area_um2,4172.83
+dsp_segment,cell_area_um2,4182.17
 dsp_segment,core_area_um2,76789.9
 dsp_segment,die_area_um2,76849.1
 dsp_segment,excepted_endpoints,418
 dsp_segment,exceptions,20
 dsp_segment,fma_per_slice_cycle,1
-dsp_segment,hold_slack_ns,0.004251
+dsp_segment,hold_slack_ns,0.005403
 dsp_segment,max_delays_ns,6.666
 dsp_segment,period_ns,1.111
-dsp_segment,power_mw,164.335
-dsp_segment,setup_slack_ns,0.012941
+dsp_segment,power_mw,164.354
+dsp_segment,setup_slack_ns,0.004162
 dsp_segment,synth_cells,18789
 dsp_segment,timed_endpoints,31282
-dsp_segment,wire_length_um,250520
+dsp_segment,wire_length_um,249158
 dsp_tile,bench_cycles,2996
 dsp_tile,bench_fma_per_cycle,16
 dsp_tile,bench_slices,16

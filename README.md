@@ -17,46 +17,44 @@ buffer SRAMs on the west edge), run record `runs/area_recovery.rst`.
 
 **Status.** The segment's area was recovered from 82,129 to 76,849 um2
 (runs/area_recovery.rst). `make signoff` from a clean checkout of commit
-`ea49ba4` gave the tile SIGNOFF PASS on the same database as before, and
-the segment SIGNOFF FAIL on two items besides the macro-overlap 'tool:'
-row: static drop on VDD (2.0044% against 2%, at `u_ram[7]`) and the slew of
-two pins at SS (329 and 322 ps against 320 ps). Every project script passed
-except the tile views check, on `rst_n` at tile 7. Commit `93c2f45` gives
-the tile views' input pins their slew limits and the segment's repair a
-slew margin. Its `make signoff` on the same tile database passes the tile
-views check and every other project script, and sign-off meets setup
-(+4.9 ps), hold (+5.8 ps), DRC and LVS, but still misses the slew of two
-other pins (336 and 326 ps) and the VDD drop (2.0051%). Those two
-items stand in `signoff/pending` with the macro-overlap row, and the
-segment is not signed off.
+`5c8a912` gave the tile SIGNOFF PASS on the same database as before
+(`d84a7b43`), and the segment (`98a446f4`) met every sign-off item but the
+macro-overlap 'tool:' row: setup +4.2 ps at SS, hold +5.4 ps at FF, static
+drop 1.20% on VDD and 0.82% on VSS, no slew miss, DRC and LVS clean. Its
+verdict was FAIL only because the pending rows of the drop and slew items,
+which that commit cleared, still stood. They are removed, and
+`signoff/pending` holds the macro-overlap row alone. Every project script
+passed in that run. The segment is not signed off while that 'tool:' row
+stands.
 
-The release to take is 1.0.1, commit `5ac6c28` (tag `v1.0.1`,
-runs/release_1_0_1.rst), the design of runs/closure_signoff.rst:
-`signoff run --release` gives SIGNOFF PASS on the tile and fails the
-segment on the macro-overlap item alone. It is not signed off either, for
-that 'tool:' row. Release 1.0 (`74d9c57`, runs/release_1_0.rst) predates the
-tile views' fix. The RTL is frozen at commit `67ff322`; figures below name
-their run records.
+The release to take is 1.1 (tag `v1.1`), the design of the clean run at
+`5c8a912` with the cleared pending rows removed. Its `signoff run
+--release` on both levels is recorded in runs/release_1_1.rst, which the
+commit after the tag adds. Release 1.0.1 (`5ac6c28`, tag `v1.0.1`,
+runs/release_1_0_1.rst) is the design of runs/closure_signoff.rst on the
+larger outline, and release 1.0 (`74d9c57`, runs/release_1_0.rst) predates
+the tile views' fix. The RTL is frozen at commit `67ff322`; figures below
+name their run records.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Main clock at SS, tile | 1,111 ps | sign-off: +11.3 ps setup at SS, +6.7 ps hold at FF | runs/tile_signoff.rst |
-| Main clock at SS, segment | 1,111 ps | sign-off: +12.9 ps setup, +4.3 ps hold (both modes, SS to FF); flat timing: +12.0 ps setup at SS, +7.4 ps hold at FF | runs/area_recovery.rst |
+| Main clock at SS, segment | 1,111 ps | sign-off: +4.2 ps setup, +5.4 ps hold (both modes, SS to FF); flat timing: +7.4 ps setup at SS, +7.4 ps hold at FF | runs/area_recovery.rst (clean run at 5c8a912) |
 | FMA latency, operand registers to result port | at most 8 cycles | 7 cycles | doc/interface.rst, testbench |
 | Throughput | 16 FMA per cycle | 16.0 per cycle (`FIGURE fma_per_cycle`) | testbench run `workload` |
 | Tile utilization (core less notch) | 58% | 59.4% | runs/tile_signoff.rst |
-| SLVT share | at most 28% | 14.4% of the whole macro (251,025 cells); tile 16.1% | runs/area_recovery.rst, runs/tile_signoff.rst |
+| SLVT share | at most 28% | 14.4% of the whole macro (251,079 cells); tile 16.1% | runs/area_recovery.rst, runs/tile_signoff.rst |
 | Tile outline | about 4:3 | 100 x 75 um | runs/tile_outline.rst |
 | Segment outline | about 5:1, at most 82,130 um2 | 124.768 x 615.936 um (4.94), 76,849 um2 | runs/area_recovery.rst |
 | Channel between tiles | at most 10 um | 1.992 um (south margin 1.152 um, north 0.840 um) | runs/area_recovery.rst |
-| Clock insertion at SS | at most 600 ps | 536.4 ps, flat timing of the routed segment (tile pins 299.9 ps against the 320 ps share, tiles 232.7 ps against 250) | runs/area_recovery.rst |
-| Clock skew | within 100 ps | 45.8 ps at SS (clk, flat timing), 39.2 ps (fabric_clk); segment registers within 25.2 / 16.7 / 22.8 ps (SS, TT, FF) of the tiles' mean arrival | runs/area_recovery.rst |
-| Cascade flops | within 30 ps at every corner | flat timing of the segment 16.5 / 15.5 / 15.2 ps (SS, TT, FF); tile 8.2 / 7.6 / 7.4 ps | runs/area_recovery.rst, runs/tile_signoff.rst |
-| Static IR drop | at most 3% (1% tile, 2% segment) | tile 0.37%; segment VDD 2.0044% in the clean run, 2.0051% on the rebuild (missed), VSS 1.16% | runs/tile_signoff.rst, runs/area_recovery.rst |
-| Liberty against flat timing | within 10 ps | segment models: every compared arc within 10 ps at SS, TT and FF; tile views: every arc within 10 ps on the rebuild of 93c2f45 (`rst_n` at tile 7 was 30.9 ps easier in the clean run at ea49ba4) | runs/area_recovery.rst |
-| Two-instance stack | setup and hold met at SS and FF | cascade setup +568.6 ps (SS), hold +113.9 ps (FF), on the segment's views; clock pins on the west edge, cascade pins on their partners | runs/area_recovery.rst |
+| Clock insertion at SS | at most 600 ps | 545.2 ps, flat timing of the routed segment (tile pins 311.3 ps against the 320 ps share, tiles 232.7 ps against 250) | runs/area_recovery.rst |
+| Clock skew | within 100 ps | 43.2 ps at SS (clk, flat timing), 48.8 ps (fabric_clk); segment registers within 23.2 / 15.8 / 20.2 ps (SS, TT, FF) of the tiles' mean arrival | runs/area_recovery.rst |
+| Cascade flops | within 30 ps at every corner | flat timing of the segment 16.5 / 14.4 / 13.4 ps (SS, TT, FF); tile 8.2 / 7.6 / 7.4 ps | runs/area_recovery.rst, runs/tile_signoff.rst |
+| Static IR drop | at most 3% (1% tile, 2% segment) | tile 0.37%; segment VDD 1.20%, VSS 0.82% (2.0044% on VDD at ea49ba4, before the M8 pairs were doubled) | runs/tile_signoff.rst, runs/area_recovery.rst |
+| Liberty against flat timing | within 10 ps | segment models and tile views: every compared arc within 10 ps at SS, TT and FF in the clean run at 5c8a912 (`rst_n` at tile 7 was 30.9 ps easier in the clean run at ea49ba4) | runs/area_recovery.rst |
+| Two-instance stack | setup and hold met at SS and FF | cascade setup +568.0 ps (SS), hold +113.2 ps (FF), on the segment's views; clock pins on the west edge, cascade pins on their partners | runs/area_recovery.rst |
 
 ## Layout of the repository
 
@@ -97,7 +95,7 @@ minutes on 15 cores in a clean clone.
 `make signoff` rebuilds both levels to GDS from a clean checkout, runs
 `signoff run` on the tile and then the segment, then the project's own
 scripts, listed in the specification's verification section, and last
-`make handoff`. It takes hours (2 h 24 min in runs/area_recovery.rst) and
+`make handoff`. It takes hours (2 h 12 min for the clean run at 5c8a912 in runs/area_recovery.rst) and
 runs outside CI. Where the command itself cannot serve the design, the item
 stands in `signoff/pending` with a reason that starts with `tool:`, and a
 project script stands in for it.
