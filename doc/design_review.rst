@@ -114,11 +114,12 @@ their ``+test`` argument. A cover that does not exist yet is marked planned.
        by buffer and wire only.
      - clock insertion and skew in ``scripts/flat_timing.py``, flat timing
        at SS and FF
-     - covered: flat timing of the routed segment gives 536.4 ps of
-       insertion and 45.8 ps of skew at SS, and the segment registers lie
-       within 25.2 ps (SS), 16.7 ps (TT) and 22.8 ps (FF) of the tiles' mean
+     - covered: flat timing of the routed segment gives 545.2 ps of
+       insertion and 43.2 ps of skew at SS, and the segment registers lie
+       within 23.2 ps (SS), 15.8 ps (TT) and 20.2 ps (FF) of the tiles' mean
        arrival, since the target takes the tile's latency with its pin driven
-       by the tile tap (run record "Segment area recovery", clean run)
+       by the tile tap (run record "Segment area recovery", clean run at
+       5c8a912)
    * - R11
      - The cascade flop window added up to 40 ps against 30 (10 ps between
        tile pins at SS only, 30 ps inside the tile). The 65 flops also did not
@@ -129,8 +130,8 @@ their ``+test`` argument. A cover that does not exist yet is marked planned.
      - cascade flop window in ``scripts/flat_timing.py`` at SS, TT and FF on
        the tile and on flat timing of the segment
      - covered: tile 8.2, 7.6 and 7.4 ps, flat timing of the routed segment
-       16.5, 15.5 and 15.2 ps at SS, TT and FF (run record "Segment area
-       recovery", clean run)
+       16.5, 14.4 and 13.4 ps at SS, TT and FF (run record "Segment area
+       recovery", clean run at 5c8a912)
    * - R12
      - Selecting the channel in M3 made the FP accumulate loop four cycles and
        the integer loop two.

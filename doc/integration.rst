@@ -8,10 +8,11 @@ and its write and register ports on ``fabric_clk`` (2,222 ps). Its function,
 ports and registers are specified in :doc:`interface`, and the derivation of
 its outline in :doc:`specification`, section "Segment outline".
 
-The segment has not signed off. The views below come from the final
-database of the clean run of the reduced outline (run record "Segment area
-recovery"), and the items that are still open are listed at the end of
-these notes.
+The segment has not signed off: sign-off's macro-overlap item stays open on
+a 'tool:' row, and every other item passes. The views below come from the
+final database (sha256 ``98a446f4``) of the clean run at ``5c8a912`` (run
+record "Segment area recovery"), and the items that are still open are
+listed at the end of these notes.
 
 Hand-off folder
 ---------------
@@ -120,7 +121,7 @@ west edge. The south edge of every segment but the lowest faces the segment
 below, so the chip reaches both pins from the west, where M4 and M6 run
 straight onto them.
 
-The insertion delay from ``clk`` to the latest register is 536.4 ps at SS in
+The insertion delay from ``clk`` to the latest register is 545.2 ps at SS in
 flat timing of the routed segment, against the specification's 600 ps
 (run record "Segment area recovery"). The
 Liberty models contain the segment's own tree from the clock pins to the
@@ -149,7 +150,7 @@ see the same arrival also clock their cascade flops together. Any skew that the 
 between the ``clk`` pins of neighbours comes out of the stack's margin.
 
 The two-instance stack on the Liberty models (``make segment-stack``) gives
-+568.6 ps of cascade setup slack at SS and +113.9 ps of hold slack at FF, with
++568.0 ps of cascade setup slack at SS and +113.2 ps of hold slack at FF, with
 both ``clk`` pins at the same arrival (run record "Segment area recovery"). The models' clock-to-output on ``casc_out_*`` meets flat timing
 within 10 ps (see the last section). The column tree should give neighbouring
 segments matched arrival, since any skew between their ``clk`` pins comes out
@@ -180,9 +181,10 @@ The segment's height is not a multiple of 50 um, so a bump array of that pitch
 cannot line up with every segment of a column the way it lines up with the
 analysed one. A chip whose bumps sit otherwise, or more sparsely, must repeat
 the analysis with its own feed points. With the assumed bumps, VDD drops
-2.0044% at the supply pins of ``u_ram[7]`` on the west edge, over the
-segment's 2% share, and VSS 1.16%. About 5.6 mV of the VDD figure lies in
-the SRAM's own supply path. The segment draws 164.3 mW at TT on the
+1.20% at the supply pins of ``u_ram[7]`` on the west edge, within the
+segment's 2% share, and VSS 0.82%. The SRAMs' current crosses the strip on
+M8, whose pairs stand at a 5.12 um pitch for that reason. The segment draws
+164.4 mW at TT on the
 workload of the testbench, 24 mW of it the SRAM estimate (run record
 "Segment area recovery").
 
@@ -337,6 +339,9 @@ These figures rest on estimates or stand in ``signoff/pending``:
   early derate of 0.90 on them, the ratio that flat timing shows along the
   tile's early paths (run record "Tile views without the SDC's output
   loads"). With it they meet flat timing within 10 ps at SS, TT and FF.
-- The static drop was 2.0044% on VDD, over the segment's 2% share, and
-  1.16% on VSS, on a bump plan that is our assumption, not the chip's. The
-  VDD item stands in ``signoff/pending``.
+- The static drop is 1.20% on VDD and 0.82% on VSS, on a bump plan that is
+  an assumption of these notes, not the chip's, and at one alignment of the
+  bump array only.
+- Sign-off's macro-overlap item compares bounding boxes, so each row driver
+  in its tile's notch reads as an overlap. It stands in ``signoff/pending``
+  as a 'tool:' row, and ``scripts/check_floorplan.py`` stands in for it.
