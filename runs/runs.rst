@@ -246,3 +246,13 @@ figure.
      - none beyond a stock block's
      - 4,182.2 um2 segment cells, die 76,849 um2; VDD drop 1.20%, no slew
        miss; fails only on the three pending rows that it cleared
+   * - :doc:`release_1_1` clean run at ``32ef4dc`` (release 1.1)
+     - both
+     - ``make signoff`` from a clean checkout, to GDS and sign-off
+     - +4.2 (segment), +7.4 (flat, SS), +11.3 (tile)
+     - 0
+     - +5.4 (segment), +7.4 (flat, FF), +6.7 (tile)
+     - 0
+     - none beyond a stock block's
+     - as at ``5c8a912``; tile SIGNOFF PASS, segment SIGNOFF OPEN on the
+       macro-overlap row alone

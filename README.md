@@ -27,10 +27,13 @@ which that commit cleared, still stood. They are removed, and
 passed in that run. The segment is not signed off while that 'tool:' row
 stands.
 
-The release to take is 1.1 (tag `v1.1`), the design of the clean run at
-`5c8a912` with the cleared pending rows removed. Its `signoff run
---release` on both levels is recorded in runs/release_1_1.rst, which the
-commit after the tag adds. Release 1.0.1 (`5ac6c28`, tag `v1.0.1`,
+The release to take is 1.1 (tag `v1.1`, commit `32ef4dc`,
+runs/release_1_1.rst), the design of the clean run at `5c8a912` with the
+cleared pending rows removed. `make signoff` from a clean checkout of
+`32ef4dc` gave the tile SIGNOFF PASS on `d84a7b43` and the segment SIGNOFF
+OPEN on the macro-overlap row alone, with every project script passing.
+`signoff run --release` gives SIGNOFF PASS on the tile and fails the
+segment on that item alone. Release 1.0.1 (`5ac6c28`, tag `v1.0.1`,
 runs/release_1_0_1.rst) is the design of runs/closure_signoff.rst on the
 larger outline, and release 1.0 (`74d9c57`, runs/release_1_0.rst) predates
 the tile views' fix. The RTL is frozen at commit `67ff322`; figures below
