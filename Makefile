@@ -24,7 +24,7 @@ TILE_STAGES := 1=$(subst $(space),$(comma),$(TILE_RTL)),designs/dsp_tile.json,fl
 
 # MODEL
 model-test:
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_handoff_sdc.py
 
 cases-check:
 	$(PYTHON) model/generate_cases.py --check
@@ -148,11 +148,25 @@ segment-early: segment-synth
 
 # HAND-OFF
 # Besides the checksums, the manifest says whether the database was built from
-# this checkout's flow inputs, stage by stage.
+# this checkout's flow inputs, stage by stage. The mode SDCs are resolved at
+# each corner from the database and SPEFs of the segment's finished sign-off,
+# and go into the folder only once they time every port as the project's SDCs
+# do.
 HANDOFF ?= $(CURDIR)/build/handoff
+HANDOFF_SDC ?= $(CURDIR)/build/dsp_segment/handoff_sdc
+HANDOFF_COMPARE ?= $(CURDIR)/build/dsp_segment/handoff_compare
 
-.PHONY: handoff
+.PHONY: handoff handoff-compare
 
 handoff: segment-views
-	$(PYTHON) scripts/handoff.py --results $(SEGMENT_RESULTS) --stage 6_final --views $(SEGMENT_VIEWS) --flow flow/dsp_segment \
+	$(PYTHON) scripts/handoff_sdc.py write --build build --out $(HANDOFF_SDC)
+	$(PYTHON) scripts/handoff_sdc.py compare --build build --handoff $(HANDOFF_SDC) --work $(HANDOFF_COMPARE)
+	$(PYTHON) scripts/handoff.py --results $(SEGMENT_RESULTS) --stage 6_final --views $(SEGMENT_VIEWS) --sdc $(HANDOFF_SDC) \
 		--out $(HANDOFF) --stage-record build/dsp_segment/stage_inputs.json $(SEGMENT_STAGES)
+
+# The hand-off SDCs of another build folder against its own database, for
+# example HANDOFF_BUILD=../release_build HANDOFF=/tmp/handoff.
+HANDOFF_BUILD ?= build
+
+handoff-compare:
+	$(PYTHON) scripts/handoff_sdc.py compare --build $(HANDOFF_BUILD) --handoff $(HANDOFF) --work $(HANDOFF_COMPARE)

@@ -43,10 +43,9 @@ another database, and on a corner without a Liberty model.
        same pair for ``tt`` and ``ff``
      - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
        (0.77 V, 0 C), an early and a late library per corner
-   * - ``dsp_segment_func.sdc``, ``dsp_segment_shift.sdc``
-     - constraints of the functional and the shift mode
-   * - ``dsp_segment.sdc``
-     - the functional constraints, which ``dsp_segment_func.sdc`` sources
+   * - ``dsp_segment_func_ss.sdc`` to ``dsp_segment_shift_ff.sdc``
+     - constraints of the functional and the shift mode, one file for each
+       mode and corner, with every port budget resolved to a figure
    * - ``MANIFEST.sha256``
      - checksums of every file, which ``sha256sum -c`` reads, and comment
        lines with the source commit, the database's checksum, the Liberty
@@ -56,11 +55,160 @@ The manifest also says, stage by stage, whether the database was built from
 the flow inputs of the checkout that wrote the folder, so a hand-off from an
 older database is marked as such.
 
-Both mode SDCs source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which
-belongs to the sign-off installation and is not copied into the folder. The
-manifest records its checksum. The SDCs time the segment's netlist and SPEF
-with propagated clocks, since ``at_mean_arrival`` measures the registers'
-clock arrival. They are not meant for the Liberty models.
+Hand-off SDCs
+-------------
+
+The hand-off folder holds one SDC for each mode and corner, from
+``dsp_segment_func_ss.sdc`` to ``dsp_segment_shift_ff.sdc``. Each SDC can be
+read on its own. It sources no file, sets no variable and needs nothing from
+the sign-off installation, and ``scripts/handoff.py`` stops if any SDC in the
+folder sources or reads a file that is not in the folder.
+
+An SDC holds the project's constraints of its mode (clocks, uncertainty,
+derates, drivers and loads, port budgets, reset bounds and crossings), with
+every port budget written as a figure. In the project's SDCs a port budget
+counts from the clock's arrival at the register nearest the mean arrival of
+that clock's registers, which the sign-off helper's ``at_mean_arrival``
+passes to OpenSTA as a ``-reference_pin``. In the hand-off SDCs this arrival
+is part of the figure:
+
+- An input delay holds the budget plus the arrival at the reference register.
+- An output delay holds the budget less that arrival.
+- ``-max`` takes the late arrival and ``-min`` the early one, both with the
+  SDC's derates.
+
+The cascade's output budget of 555 ps, for example, becomes
+``set_output_delay -clock clk -max -24.4301`` at SS, and its hold budget of
+0 ps becomes ``-min -478.1305``. A comment in each SDC lists its reference
+registers and their arrivals, and the SDC ends in the same reset bounds and
+crossing exceptions as the project's.
+
+The arrival changes with the corner, and so does the register nearest the
+mean, so every corner has its own SDC. The figures are resolved from the
+database that the segment's sign-off judged. One OpenROAD session for each
+mode and corner reads that database with the sign-off's SPEF and the
+corner's libraries, tile views and row driver views, reads the project's SDC
+as sign-off does and writes it back resolved (``scripts/handoff_sdc.py
+write``). The script stops unless the sign-off report names the same
+database, libraries and SDCs. The first line of each SDC names its mode,
+corner, database with checksum and SPEF, and ``scripts/handoff.py`` takes
+only SDCs resolved from the database that it hands off. ``make handoff``
+therefore needs the segment's sign-off to have finished.
+
+Release 1.1 gives the same reference registers in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Reference register
+     - Late arrival (ps)
+     - Early arrival (ps)
+   * - SS
+     - ``clk``
+     - ``u_feeder[4].g_slice[1].g_entry[2].word[26]$_DFF_P_``
+     - 579.43
+     - 478.13
+   * - SS
+     - ``fabric_clk``
+     - ``u_write_port.wr_error[3]$_SDFF_PN0_``
+     - 446.53
+     - 395.70
+   * - TT
+     - ``clk``
+     - ``u_feeder[6].g_slice[1].g_entry[6].word[7]$_DFF_P_``
+     - 451.25
+     - 372.67
+   * - TT
+     - ``fabric_clk``
+     - ``u_write_port.ram_wdata[11]$_DFF_P_``
+     - 333.47
+     - 293.30
+   * - FF
+     - ``clk``
+     - ``u_config[4].feed_stride[2]$_DFF_P_``
+     - 378.78
+     - 312.09
+   * - FF
+     - ``fabric_clk``
+     - ``u_write_port.buffer_mask[1]$_DFF_P_``
+     - 266.53
+     - 234.92
+
+These are the registers that sign-off's own sessions of release 1.1 took as
+reference at each corner. The figures hold for the segment's netlist and
+SPEF, timed with propagated clocks and the SDC's derates. They are not meant
+for the Liberty models, and a run with other derates moves the arrivals, so
+it needs SDCs resolved again.
+
+We check that the hand-off SDCs time the segment exactly as the project's
+SDCs do before the folder is written. ``make handoff`` runs
+``scripts/handoff_sdc.py compare`` on the resolved SDCs, and ``make
+handoff-compare HANDOFF_BUILD=DIR HANDOFF=DIR`` runs it on the SDCs of any
+build folder against that folder's database. The comparison times each mode
+and corner twice on the routed database with the sign-off's SPEF, once with
+the project's SDC and once with the hand-off SDC, both as sign-off times
+them (propagated clocks, on-chip variation, recovery, removal and
+clock-gating checks). For every port it compares the worst setup and hold
+slack of the paths that start or end at the port, as well as the design's
+worst slacks, and it fails on any difference over 0.1 ps.
+
+We ran it on the database of release 1.1 (sha256 ``af86a74a``, from ``make
+signoff`` of a clean checkout of ``32ef4dc``) with the sign-off's SPEFs, the
+release's tile views and the row driver views. All 1,969 ports matched in
+both modes at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Largest setup difference (ps)
+     - Largest hold difference (ps)
+     - Worst setup (ps)
+     - Worst hold (ps)
+   * - func
+     - SS
+     - 0.0002
+     - 0.0000
+     - +4.16
+     - +26.77
+   * - func
+     - TT
+     - 0.0002
+     - 0.0000
+     - +174.21
+     - +14.23
+   * - func
+     - FF
+     - 0.0003
+     - 0.0001
+     - +263.21
+     - +5.40
+   * - shift
+     - SS
+     - 0.0010
+     - 0.0000
+     - +117.78
+     - +26.77
+   * - shift
+     - TT
+     - 0.0010
+     - 0.0000
+     - +435.09
+     - +14.23
+   * - shift
+     - FF
+     - 0.0010
+     - 0.0001
+     - +610.43
+     - +5.40
+
+The largest difference, 0.0010 ps on setup in shift mode, comes from writing
+the figures to 0.1 fs and from the timer's single-precision times, which are
+near 5 ns on the shift budgets. A hand-off SDC whose cascade and scan output
+figures were moved by 0.2 ps on purpose failed the comparison at SS.
 
 Outline and abutment
 --------------------

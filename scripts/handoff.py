@@ -12,6 +12,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from handoff_sdc import SdcError, resolved_from, sdc_name  # noqa: E402
 from stage_guard import digest  # noqa: E402
 
 DESIGN = "dsp_segment"
@@ -73,27 +74,49 @@ def liberty_files(views):
 
 
 # CONSTRAINTS
-# Only two forms of source are followed: a file beside the SDC, and an absolute
-# path outside the project, which is recorded but not copied.
-def sdc_closure(path, project, local, external):
-    with open(path) as handle:
+# The mode SDCs are the resolved ones of scripts/handoff_sdc.py, one for each
+# mode and corner, and each must come from the database handed off.
+def resolved_sdcs(folder, database, database_hash):
+    found = []
+    for mode in MODES:
+        for corner in CORNERS:
+            path = require(os.path.join(folder, sdc_name(mode, corner)), f"{mode} SDC at {corner}")
+            try:
+                named = resolved_from(path)
+            except SdcError as error:
+                raise HandoffError(str(error))
+            if named != (mode, corner, os.path.basename(database), database_hash):
+                raise HandoffError(f"{path} was resolved for {named[0]} at {named[1]} from {named[2]} "
+                                   f"sha256 {named[3][:12]}, not from this database; run scripts/handoff_sdc.py write")
+            found.append((mode, corner, path))
+    return found
+
+
+# A hand-off SDC may read only files that travel with it. Each command that
+# sources or reads a file must name one in the folder, by its bare name or
+# beside the SDC itself.
+READS = re.compile(r"(?:^|[\s\[;{])(source|read_\w+|include|open|load|exec)\s+(\S.*)")
+BESIDE = re.compile(r"\[file join \[file dirname \[info script\]\] ([\w.+-]+)\]")
+
+
+def self_contained(path, names):
+    with open(path, errors="replace") as handle:
         lines = handle.read().splitlines()
     for number, line in enumerate(lines, 1):
-        words = line.split("#", 1)[0].strip()
-        if not re.match(r"source\b", words):
+        words = line.split(";#", 1)[0]
+        if words.lstrip().startswith("#"):
             continue
-        beside = re.fullmatch(r"source \[file join \[file dirname \[info script\]\] ([\w.]+)\]", words)
-        absolute = re.fullmatch(r"source (/\S+)", words)
-        if beside:
-            target = require(os.path.join(os.path.dirname(path), beside.group(1)), f"file sourced at {path}:{number}")
-            if target not in local:
-                local.append(target)
-                sdc_closure(target, project, local, external)
-        elif absolute and not os.path.abspath(absolute.group(1)).startswith(project + os.sep):
-            target = require(absolute.group(1), f"file sourced at {path}:{number}")
-            external.setdefault(target, []).append(os.path.basename(path))
-        else:
-            raise HandoffError(f"{path}:{number}: cannot follow '{words}'")
+        for match in READS.finditer(words):
+            command, rest = match.groups()
+            beside = BESIDE.match(rest)
+            if beside:
+                target = beside.group(1)
+            elif command.startswith("read_"):
+                target = rest.split()[-1].rstrip("]}")
+            else:
+                target = rest.split()[0].rstrip("]}")
+            if command == "exec" or target not in names:
+                raise HandoffError(f"{path}:{number}: '{command}' reads {target}, which is not in the hand-off folder")
 
 
 def stage_report(stages, record):
@@ -151,12 +174,11 @@ def main():
     parser.add_argument("--results", required=True, help="folder of the routed database")
     parser.add_argument("--stage", default="6_final")
     parser.add_argument("--views", required=True, help="output folder of make segment-views")
-    parser.add_argument("--flow", required=True, help="folder of the segment's SDC files")
+    parser.add_argument("--sdc", required=True, help="output folder of scripts/handoff_sdc.py write")
     parser.add_argument("--out", required=True)
     parser.add_argument("--stage-record", help="stage_inputs.json of the database's work folder")
     parser.add_argument("stages", nargs="*", help="STAGE=FILE[,FILE...] as given to stage_guard.py")
     args = parser.parse_args()
-    project = os.path.abspath(os.getcwd())
 
     # DATABASE
     database = require(os.path.join(args.results, f"{args.stage}.odb"), "database")
@@ -180,11 +202,7 @@ def main():
     libraries = liberty_files(args.views)
 
     # CONSTRAINTS
-    modes = [require(os.path.join(args.flow, f"{DESIGN}_{mode}.sdc"), f"{mode} SDC") for mode in MODES]
-    local = list(modes)
-    external = {}
-    for mode in modes:
-        sdc_closure(mode, project, local, external)
+    constraints = resolved_sdcs(args.sdc, database, database_hash)
 
     header = [f"{DESIGN} hand-off"]
     header += checkout()
@@ -195,13 +213,13 @@ def main():
         for side, path in sorted(libraries[corner].items()):
             role = "every check" if side == "both" else f"read_liberty -{'min' if side == 'early' else 'max'}"
             header.append(f"liberty {corner}: {os.path.basename(path)} ({role})")
-    for path, users in sorted(external.items()):
-        header.append(f"outside the folder: {path} sha256 {sha256(path)}, sourced by {', '.join(sorted(set(users)))}")
+    for mode, corner, path in constraints:
+        header.append(f"sdc {mode} {corner}: {os.path.basename(path)}, resolved from the database above")
 
     # COPY
     files = [(f"{DESIGN}.gds", layout), (f"{DESIGN}.lef", abstract), (f"{DESIGN}.v", netlist),
              (f"{DESIGN}.spef", parasitics)]
-    files += [(os.path.basename(path), path) for path in local]
+    files += [(os.path.basename(path), path) for _, _, path in constraints]
     for corner in CORNERS:
         files += [(os.path.basename(path), path) for _, path in sorted(libraries[corner].items())]
     names = dict(files)
@@ -218,6 +236,9 @@ def main():
             sums[name] = sha256(copied)
             if sums[name] != sha256(path):
                 raise HandoffError(f"{copied} differs from {path} after the copy")
+        for name in names:
+            if name.endswith(".sdc"):
+                self_contained(os.path.join(staging, name), set(names))
         with open(os.path.join(staging, MANIFEST), "w") as handle:
             for line in header:
                 handle.write(f"# {line}\n")

@@ -76,9 +76,14 @@ step segment-signoff signed_off build/signoff_logs/dsp_segment.log signoff run s
     step segment-views make segment-views
     step segment-stack make segment-stack JOBS=2
     step segment-views-flat make segment-views-flat JOBS=2
-    step handoff make handoff
 ) &
 wait
+
+# HAND-OFF AND WORST PATHS
+# The hand-off SDCs are resolved from the segment's finished sign-off.
+step handoff make handoff
+step tile-worst-paths python3 scripts/worst_paths.py --level tile --signoff build/signoff/dsp_tile --out build/worst_paths
+step segment-worst-paths python3 scripts/worst_paths.py --level segment --signoff build/signoff/dsp_segment --out build/worst_paths
 
 # COUNT
 passed=0
