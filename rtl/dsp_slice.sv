@@ -261,13 +261,14 @@ module dsp_slice
   );
 
   // Zero is negative zero in FP, so that a zero product keeps its sign.
-  // An invalid cascade word counts as zero.
+  // An invalid cascade word counts as zero. Only the integer accumulate reads
+  // the upper word, so C's sign is not extended into it in FP.
   assign zero_addend = {m2_fp, 31'd0};
 
   always_comb begin
     case (m2_addend)
       ADDEND_ZERO: fresh_addend = {32'd0, zero_addend};
-      ADDEND_C: fresh_addend = {{32{m2_c[31]}}, m2_c};
+      ADDEND_C: fresh_addend = {{32{m2_c[31] & ~m2_fp}}, m2_c};
       default: fresh_addend = casc_in_valid ? casc_in_data : {32'd0, zero_addend};
     endcase
   end
@@ -595,9 +596,15 @@ module dsp_slice
 
   // CASCADE PASS-THROUGH
   // The cascade input is delayed by four registers here and the cascade
-  // output register is the fifth, in every cycle.
+  // output register is the fifth. A word moves on only while the pass bit
+  // that will select it at the output is set, which is the bit four stages
+  // ahead of a3_pass for the first register, so the chain is idle in the
+  // other modes.
   logic [3:0] pass_valid;
   logic [3:0][63:0] pass_data;
+  logic [3:0] pass_select;
+
+  assign pass_select = {a2_pass, a1_pass, m3_pass, m2_pass};
 
   for (genvar position = 0; position < 4; position++) begin : g_pass
     logic load_valid;
@@ -613,12 +620,12 @@ module dsp_slice
     end
 
     always_ff @(posedge clk) begin
-      pass_valid[position] <= ~reset & load_valid;
+      pass_valid[position] <= ~reset & load_valid & pass_select[position];
     end
 
     clock_gate u_gate_pass (
       .clk         (clk),
-      .enable      (load_valid),
+      .enable      (load_valid & pass_select[position]),
       .test_enable (scan_en),
       .gated_clk   (pass_clk)
     );
