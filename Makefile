@@ -80,7 +80,7 @@ segment-tile-views: tile-place
 SEGMENT_RTL := $(filter-out rtl/dsp_tile.sv,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 SEGMENT_FILES = $(subst $(space),$(comma),$(strip $(wildcard $(1))))
 SEGMENT_STAGES = 1=$(call SEGMENT_FILES,$(SEGMENT_RTL) rtl/row_driver.sv models/fakeregfile_128x64.sv flow/dsp_segment/config.mk flow/dsp_segment/*.sdc build/dsp_tile/views/dsp_tile*.lib build/dsp_tile/views/dsp_tile_blackbox.v build/dsp_tile/views/dsp_tile.lef views/row_driver*) \
-                 2=$(call SEGMENT_FILES,flow/dsp_segment/outline.py flow/dsp_segment/scan_swap.tcl flow/dsp_segment/floorplan.tcl flow/dsp_segment/pdn.tcl flow/dsp_segment/pdn_check.tcl) \
+                 2=$(call SEGMENT_FILES,flow/dsp_segment/outline.py flow/dsp_segment/scan_swap.tcl flow/dsp_segment/floorplan.tcl flow/dsp_segment/pdn.tcl flow/dsp_segment/pdn_check.tcl flow/dsp_segment/pdn_trunk_gap.tcl) \
                  3=$(call SEGMENT_FILES,flow/dsp_segment/global_place_setup.tcl flow/dsp_segment/global_place_finish.tcl flow/dsp_segment/scan_stitch.tcl build/dsp_tile/views/scan_chains.txt) \
                  4=$(call SEGMENT_FILES,flow/dsp_segment/clock_*.tcl flow/dsp_segment/post_cts.tcl) \
                  5=$(call SEGMENT_FILES,flow/dsp_segment/eco_hold*.tcl scripts/flat_timing.py scripts/flat_timing.tcl) \

@@ -443,10 +443,10 @@ and flat timing confirms them at SS and FF.
      - 320 ps
      -
    * - tile ``clk`` pin to flop (SS), pin driven by the tile tap
-     - 250 ps
+     - 270 ps
      -
    * - insertion delay, pin to any flop (SS)
-     - 570 ps
+     - 590 ps
      - 600 ps
    * - skew
      -
@@ -464,14 +464,16 @@ and flat timing confirms them at SS and FF.
      - 30 ps
      -
 
-The insertion budget leaves 30 ps of margin under the 600 ps limit. Both
+The insertion budget leaves 10 ps of margin under the 600 ps limit. Both
 shares are measured in flat timing of the routed segment, the tile's from
 its pin as the segment's BUFx24 tap drives it. The first split (300 and
 250 ps) was set before the trunk existed. The routed trunk, whose shortest
 balanced path runs about 628 um from the corner pin through nine INVx13 and
-BUFx24 stages, reaches the tile pins in 304 ps, while the tiles add at most
-233 ps, so the segment's share became 320 ps and the sum stays 30 ps under
-the limit. The tree script still aims the tile pins at 300 ps on its
+BUFx24 stages, reaches the tile pins in 304 ps, while the tiles added at
+most 233 ps, so the segment's share became 320 ps. The tile's share then
+rose from 250 to 270 ps for power (see `Power budget`_), because its tree
+of BUFx8 and BUFx4 cells adds about 30 ps over the earlier BUFx24 tree, and
+the margin under the limit fell from 30 to 10 ps. The tree script still aims the tile pins at 300 ps on its
 placement estimate, which read about 24 ps above the routed figure.
 
 The trunk is built of INVx13 repeaters at most 90 um apart in a column midway
@@ -512,6 +514,101 @@ segment's, so the limit is shared out:
    * - ``dsp_tile``
      - 1%
      - the tile's M6 pins to its cell rails
+
+Power budget
+~~~~~~~~~~~~
+
+Power is judged at TT on the testbench's workload run, in which every slice
+runs FP32 multiply-accumulate at 16 FMA per cycle. Release 1.1 drew
+164.4 mW there. The fabric stacks 216 segments, so we aim at 148 mW, 10%
+less. The budget below comes from sign-off's power item of release 1.1 at
+both levels, and the generated tables at the end of this section give its
+figures by class and unit.
+
+.. list-table:: Segment power of release 1.1
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+     - Share
+   * - eight tiles, each at its own run's 12.94 mW
+     - 103.48
+     - 63%
+   * - eight buffer SRAMs, 3.81 mW of Liberty power and 3.0 mW stated each
+     - 54.46
+     - 33%
+   * - eight row drivers
+     - 0.04
+     -
+   * - the segment's own cells
+     - 6.37
+     - 4%
+
+The SRAMs and row drivers are fixed at 54.5 mW, so 148 mW leaves 93.5 mW
+for the tiles and the top's own cells, 16.4 mW (15%) below their 109.9 mW.
+Leakage is 1.0% of the total, so the cut has to come from switching. In
+the tile the clock tree draws 4.07 mW (31%), the flops 3.09 mW, the hold
+buffers 0.37 mW and the other logic 5.34 mW.
+
+We read each cause in the power report before changing it:
+
+.. list-table:: Causes and their estimated gain
+   :header-rows: 1
+   :widths: 34 26 16 24
+
+   * - Cause
+     - Figure at release 1.1
+     - Gain per segment
+     - Taken
+   * - The tile's tree builder put a BUFx24 at every node of its 52 trees:
+       363 leaf buffers with a median of 8 flops each.
+     - 4.07 mW per tile
+     - 14.6 mW (trial tree at CTS: 3.93 to 2.10 mW)
+     - yes, BUFx12 roots, BUFx8 branches and BUFx4 sink buffers
+   * - Slice 1's pass chain loaded every cascade word from slice 0 with the
+       pass mode off.
+     - 0.65 mW per tile (four gated trees and the chain's logic)
+     - about 3.5 mW on the smaller tree
+     - yes, the chain loads only while the pass bit that will select its
+       word is set
+   * - In FP operations the upper word of ``m3_addend`` took C's sign,
+       read only by the integer accumulate.
+     - 0.09 mW per tile
+     - 0.7 mW
+     - yes
+   * - The integer accumulator's adder follows ``m3_product`` in FP.
+     - 0.16 mW per tile
+     - 1.3 mW
+     - no, isolation would put a gate level into the 64-bit accumulate path
+   * - Hold cells switch with the functional nets, 3.2 mW over the macro.
+     - tile 0.37 mW, segment 0.24 mW; on scan inputs 0.09 mW per tile
+     - at most 0.8 mW from a scan order within each clock leaf
+     - no
+   * - SLVT cells in place of LVT
+     - SLVT leakage 0.35 mW over the macro
+     - at most 0.3 mW
+     - no
+   * - The top's own cells: feeders 2.15 mW, clock tree 2.21 mW, fabric
+       operand feed 0.81 mW
+     - 6.37 mW
+     - below 1 mW from BUFx4 register tree leaves
+     - no, the register trees hold the 30 ps alignment with the tiles
+
+The three causes taken add up to about 19 mW, or about 146 mW for the
+segment. The pass chain's gated trees are counted once, on the smaller
+tree. The smaller tile tree costs insertion delay, 242 to 263 ps at SS in
+the trial at CTS, which the clock budget in `Clock structure`_ takes up.
+The changes to the slice are meant to keep every output cycle for cycle,
+so the locked testbench and the interface are unchanged.
+
+Sign-off counts every tile at the power of one copy's run, whose cascade
+input is idle in the workload. In the other seven tiles slice 0's pass chain
+took a cascade word in every cycle as well, so release 1.1 drew more than
+its 164.4 mW (about 5 mW by the chain's figures), and the pass chain change
+saves that too. The figures here stay sign-off's, because the target is
+judged on them.
+
+.. include:: power_budget_1_1.inc
 
 Threshold voltages
 ------------------

@@ -16,8 +16,8 @@ TILE_RESULTS = ROOT / "build" / "dsp_tile" / "results" / "asap7" / "dsp_tile" / 
 SEGMENT_RESULTS = ROOT / "build" / "dsp_segment" / "results" / "asap7" / "dsp_segment" / "base"
 
 LIMITS = {
-    "segment": {"insertion": 600.0, "skew": 100.0, "window": 30.0, "offset": 30.0, "tile_pins": 320.0, "tile_share": 250.0},
-    "tile": {"insertion": 250.0, "skew": 100.0, "window": 20.0, "offset": 30.0},
+    "segment": {"insertion": 600.0, "skew": 100.0, "window": 30.0, "offset": 30.0, "tile_pins": 320.0, "tile_share": 270.0},
+    "tile": {"insertion": 270.0, "skew": 100.0, "window": 20.0, "offset": 30.0},
 }
 
 # A clock gate held open by SE passes no rising edge in OpenSTA, because the
@@ -235,7 +235,7 @@ def main():
     parser.add_argument("--sdc-folder", type=Path, help="holds dsp_LEVEL_MODE.sdc; default flow/dsp_LEVEL")
     parser.add_argument("--signoff-config", type=Path, help="for the analog ports; default signoff/dsp_LEVEL.toml")
     parser.add_argument("--tiles", type=int, default=8, help="dsp_tile instances in the segment")
-    parser.add_argument("--insertion-limit", type=float, help="ps at SS; 600 for the segment, 250 for the tile")
+    parser.add_argument("--insertion-limit", type=float, help="ps at SS; 600 for the segment, 270 for the tile")
     parser.add_argument("--skew-limit", type=float, help="ps; 100 at both levels")
     parser.add_argument("--offset-limit", type=float,
                         help="ps; segment registers from the tiles' mean register arrival, 30")

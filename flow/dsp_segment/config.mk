@@ -66,6 +66,10 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 0.27
 export PDN_TCL = $(SEGMENT_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(SEGMENT_FLOW)/pdn_check.tcl
+# Width of the column over the clock trunk in which every other M8 pair is cut
+# (pdn_trunk_gap.tcl). The trunk's M7 wires of release 1.1 lay from 4.9 um west to
+# 3.0 um east of the column's centre.
+export TRUNK_M8_GAP = 10.4
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] pdn_trunk_gap.tcl]
+
 # GRID CLEARANCE
 # The segment's straps below M7 must stay off the tiles and the row drivers, whatever the macros' views say.
 set block [ord::get_db_block]

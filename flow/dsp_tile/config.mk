@@ -62,7 +62,11 @@ export PRE_RESIZE_TCL = $(TILE_FLOW)/release_bands.tcl
 export TILE_CHAINS = 4
 
 # CLOCK TREE AND REPAIR
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx24_ASAP7_75t_L
+# The stock choice put BUFx24 at every node of the 52 gated trees, which
+# drew 3.9 of the tile's 12.9 mW on the workload. BUFx12 roots, BUFx8
+# branches and BUFx4 sink buffers on clusters of up to 24 flops within 30 um
+# draw 2.1 mW at CTS, for about 20 ps more insertion (runs/power_recovery.rst).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L -sink_clustering_buffer BUFx4_ASAP7_75t_L -sink_clustering_size 24 -sink_clustering_max_diameter 30
 export PRE_CTS_TCL = $(TILE_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl
@@ -71,4 +75,6 @@ export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# With the smaller tree the routed tile lost 6 ps against global route on the
+# alignment paths, so repair at CTS and global route aims 15 ps above zero.
+export SETUP_SLACK_MARGIN = 15
