@@ -7,8 +7,11 @@ concrete cases through it (area and pin counts against the floorplan, timing
 budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards) and reported only faults that they could show. R1 to
 R14 come from the first review, S1 to S5 from a second review of the plan,
-and O1 to O6 from a review of the reduced outline (1.992 um channels, a
-24.768 um strip), the clock tree and hold repair changes of release 1.1.
+O1 to O6 from a review of the reduced outline (1.992 um channels, a
+24.768 um strip), the clock tree and hold repair changes of release 1.1,
+F1 to F4 from a reading of the records of release 1.1, and P1 to P4 from a
+review of the power changes of release 1.2 (the tile's clock tree and
+insertion share, the slice's pass chain and addend).
 
 Every fix is part of :doc:`specification` or :doc:`interface`. A finding is
 open until the run that covers it has passed. Testbench runs are named by
@@ -114,12 +117,12 @@ their ``+test`` argument. A cover that does not exist yet is marked planned.
        by buffer and wire only.
      - clock insertion and skew in ``scripts/flat_timing.py``, flat timing
        at SS and FF
-     - covered: flat timing of the routed segment gives 545.2 ps of
-       insertion and 43.2 ps of skew at SS, and the segment registers lie
-       within 23.2 ps (SS), 15.8 ps (TT) and 20.2 ps (FF) of the tiles' mean
+     - covered: flat timing of the routed segment gives 551.4 ps of
+       insertion and 54.3 ps of skew at SS, and the segment registers lie
+       within 18.4 ps (SS), 13.7 ps (TT) and 15.5 ps (FF) of the tiles' mean
        arrival, since the target takes the tile's latency with its pin driven
-       by the tile tap (run record "Segment area recovery", clean run at
-       5c8a912)
+       by the tile tap (run record "Segment power recovery", clean run at
+       1753beb)
    * - R11
      - The cascade flop window added up to 40 ps against 30 (10 ps between
        tile pins at SS only, 30 ps inside the tile). The 65 flops also did not
@@ -129,9 +132,9 @@ their ``+test`` argument. A cover that does not exist yet is marked planned.
        two rows of about 44 um per edge.
      - cascade flop window in ``scripts/flat_timing.py`` at SS, TT and FF on
        the tile and on flat timing of the segment
-     - covered: tile 8.2, 7.6 and 7.4 ps, flat timing of the routed segment
-       16.5, 14.4 and 13.4 ps at SS, TT and FF (run record "Segment area
-       recovery", clean run at 5c8a912)
+     - covered: tile 5.6, 5.0 and 4.7 ps, flat timing of the routed segment
+       12.0, 11.4 and 11.2 ps at SS, TT and FF (run record "Segment power
+       recovery", clean run at 1753beb)
    * - R12
      - Selecting the channel in M3 made the FP accumulate loop four cycles and
        the integer loop two.
@@ -268,3 +271,90 @@ their ``+test`` argument. A cover that does not exist yet is marked planned.
      - The notes mark them as figures of the first outline.
      - none needed
      - closed
+   * - F1
+     - Segment setup at SS fell from +12.9 to +4.2 ps and the tile pins'
+       clock arrival rose from 299.9 to 311.3 ps when the M8 pairs went from
+       a 10.24 to a 5.12 um pitch over the M7 clock trunk. It was not
+       measured.
+     - medium
+     - Measured on edited copies of release 1.1: the pairs added 13.6 fF to
+       the trunk's nets and 8.8 ps to the tile pins. Every other M8 pair is
+       now cut over a 10.4 um column at the trunk.
+     - ``scripts/trunk_parasitics.py``; flat timing and ``ir`` of the clean
+       run of release 1.2
+     - closed: tile pins 300.8 ps in flat timing (311.3 ps in release 1.1),
+       segment setup +16.4 ps, VDD drop 1.73% (make signoff of ``1753beb``)
+   * - F2
+     - The hand-off's mode SDCs source the sign-off installation's SDC
+       helper, which the folder does not hold, so a receiving team cannot
+       read them.
+     - high
+     - One SDC per mode and corner with every port budget resolved to a
+       figure from the signed-off database. ``make handoff`` compares them
+       with the project's SDCs on every port and refuses an SDC that reads a
+       file from outside the folder.
+     - ``make handoff``, ``tests/test_handoff_sdc.py``
+     - closed: largest difference 0.0010 ps on release 1.1 and in make
+       signoff of ``1753beb``
+   * - F3
+     - The run records give the sign-off slacks but not the paths.
+     - low
+     - ``make signoff`` writes the five worst setup and hold paths of each
+       mode at each level, with the launch and capture clock parts, and
+       fails unless their worst slack equals sign-off's within 0.5 ps.
+     - ``scripts/worst_paths.py`` in ``make signoff``
+     - closed: runs/power_recovery.rst holds the tables of make signoff of
+       ``1753beb``
+   * - F4
+     - Two clean runs of the same inputs gave the same netlist, DEF and
+       SPEF, but the routed database differed in 568 bytes and the GDS in
+       1,404.
+     - low
+     - No fault in the layout. The database bytes are the ids of the pin
+       access points of BUFx4f, which the slew ECO's second routing pass
+       numbers in two interleaved rounds; placement, wires and the set of
+       access points are identical. The GDS bytes are the BGNLIB and BGNSTR
+       dates.
+     - ``scripts/dump_database.py`` on both runs (run record "Segment
+       power recovery")
+     - closed, ids and dates only
+   * - P1
+     - Sign-off counts every tile at one copy's run, whose cascade input is
+       idle in the workload, while slice 0 of the seven other tiles takes a
+       cascade word in every cycle. Release 1.1 really drew about 5 mW more.
+     - medium
+     - The power budget says so, and its figures stay sign-off's because the
+       target is judged on them. The pass chain change removes that
+       switching as well.
+     - the specification, section "Power budget"
+     - closed, documented
+   * - P2
+     - The gains of the tree and of the pass chain both counted the four
+       BUFx24 trees under slice 1's pass gates, 1.7 mW per segment twice.
+     - low
+     - The pass chain's gain is counted on the smaller tree, and the estimate
+       is about 146 mW.
+     - the specification, section "Power budget"
+     - closed
+   * - P3
+     - The tile's share rose by 20 ps for a stated 30 ps rise, and the
+       segment's own registers had no row in the insertion budget.
+     - low
+     - The 270 ps come from the routed tile of the first trial (270.0 ps),
+       and the segment's registers are bounded by the tile pin, the tiles'
+       mean and the 30 ps window (586 ps).
+     - flat timing of the clean run of release 1.2
+     - closed: tile 254.7 ps against 270 ps, flat insertion 551.4 ps (make
+       signoff of ``1753beb``)
+   * - P4
+     - The segment's registers are aligned to the tiles' mean arrival, which
+       moves by about 7 ps at SS with the new tree. If the clock script kept its
+       delays, ``feed_b`` registers would launch early and lose hold.
+     - medium
+     - No fault. The clock script reads the tile's mean latency from the
+       tile's clock reports of the views' stage and derives its delay cells
+       from it, and flat timing measures each register's offset from the
+       tiles' mean at SS, TT and FF.
+     - flat timing of the clean run of release 1.2
+     - closed: register offsets 18.4, 13.7 and 15.5 ps at SS, TT and FF,
+       122 delay cells (make signoff of ``1753beb``)

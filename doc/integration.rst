@@ -10,8 +10,8 @@ its outline in :doc:`specification`, section "Segment outline".
 
 The segment has not signed off: sign-off's macro-overlap item stays open on
 a 'tool:' row, and every other item passes. The views below come from the
-final database (sha256 ``98a446f4``) of the clean run at ``5c8a912`` (run
-record "Segment area recovery"), and the items that are still open are
+final database (sha256 ``2a8bdae8``) of the clean run at ``1753beb`` (run
+record "Segment power recovery"), and the items that are still open are
 listed at the end of these notes.
 
 Hand-off folder
@@ -209,6 +209,10 @@ The largest difference, 0.0010 ps on setup in shift mode, comes from writing
 the figures to 0.1 fs and from the timer's single-precision times, which are
 near 5 ns on the shift budgets. A hand-off SDC whose cascade and scan output
 figures were moved by 0.2 ps on purpose failed the comparison at SS.
+In ``make signoff`` of ``1753beb`` the comparison on that run's database
+gave 0.0010 ps at most (shift, SS, setup at ``reg_rdata[2]``). The reference
+registers above are release 1.1's, and each hand-off SDC lists its own in a
+comment.
 
 Outline and abutment
 --------------------
@@ -269,9 +273,9 @@ west edge. The south edge of every segment but the lowest faces the segment
 below, so the chip reaches both pins from the west, where M4 and M6 run
 straight onto them.
 
-The insertion delay from ``clk`` to the latest register is 545.2 ps at SS in
+The insertion delay from ``clk`` to the latest register is 551.4 ps at SS in
 flat timing of the routed segment, against the specification's 600 ps
-(run record "Segment area recovery"). The
+(run record "Segment power recovery"). The
 Liberty models contain the segment's own tree from the clock pins to the
 registers, so the chip balances its column tree to the segments' clock pins
 only.
@@ -298,8 +302,8 @@ see the same arrival also clock their cascade flops together. Any skew that the 
 between the ``clk`` pins of neighbours comes out of the stack's margin.
 
 The two-instance stack on the Liberty models (``make segment-stack``) gives
-+568.0 ps of cascade setup slack at SS and +113.2 ps of hold slack at FF, with
-both ``clk`` pins at the same arrival (run record "Segment area recovery"). The models' clock-to-output on ``casc_out_*`` meets flat timing
++536.2 ps of cascade setup slack at SS and +116.3 ps of hold slack at FF, with
+both ``clk`` pins at the same arrival (run record "Segment power recovery"). The models' clock-to-output on ``casc_out_*`` meets flat timing
 within 10 ps (see the last section). The column tree should give neighbouring
 segments matched arrival, since any skew between their ``clk`` pins comes out
 of these margins.
@@ -329,12 +333,12 @@ The segment's height is not a multiple of 50 um, so a bump array of that pitch
 cannot line up with every segment of a column the way it lines up with the
 analysed one. A chip whose bumps sit otherwise, or more sparsely, must repeat
 the analysis with its own feed points. With the assumed bumps, VDD drops
-1.20% at the supply pins of ``u_ram[7]`` on the west edge, within the
-segment's 2% share, and VSS 0.82%. The SRAMs' current crosses the strip on
-M8, whose pairs stand at a 5.12 um pitch for that reason. The segment draws
-164.4 mW at TT on the
+1.73% at the supply pins of ``u_ram[7]`` on the west edge, within the
+segment's 2% share, and VSS 0.79%. The SRAMs' current crosses the strip on
+M8, whose pairs stand at a 5.12 um pitch for that reason, with every other
+pair cut over the clock trunk. The segment draws 144.7 mW at TT on the
 workload of the testbench, 24 mW of it the SRAM estimate (run record
-"Segment area recovery").
+"Segment power recovery").
 
 Resets
 ------
@@ -480,14 +484,18 @@ These figures rest on estimates or stand in ``signoff/pending``:
   has no layout in the kit.
 - The row driver's views are our own stand-in, as described above.
 - The Liberty models meet flat timing of the routed segment within 10 ps on
-  every compared arc at SS, TT and FF (run record "Segment area recovery").
+  every compared arc at SS, TT and FF (run record "Segment power recovery").
   Twenty tied or unread ``reg_rdata`` and ``reg_wdata`` bits have no arc.
 - The segment's sign-off reads the tiles through their own Liberty views.
   Those views carry one table an arc, and the segment's SDCs give the tile an
   early derate of 0.90 on them, the ratio that flat timing shows along the
   tile's early paths (run record "Tile views without the SDC's output
-  loads"). With it they meet flat timing within 10 ps at SS, TT and FF.
-- The static drop is 1.20% on VDD and 0.82% on VSS, on a bump plan that is
+  loads"). With it they meet flat timing within 10 ps at TT and FF. At SS
+  seven late clock-to-``fab_result`` arcs of ``u_tile[5]`` and ``u_tile[6]``
+  are 10.2 to 18.7 ps easier in the views than in flat timing, a miss that
+  stands in ``signoff/pending`` with its cause not traced. Flat timing of
+  the segment meets every item with the true figures.
+- The static drop is 1.73% on VDD and 0.79% on VSS, on a bump plan that is
   an assumption of these notes, not the chip's, and at one alignment of the
   bump array only.
 - Sign-off's macro-overlap item compares bounding boxes, so each row driver

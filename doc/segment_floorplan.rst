@@ -257,7 +257,7 @@ Power grid
    * - M8
      - 1.6
      - 5.12
-     - full width
+     - full width, every other pair cut over the clock trunk's column
    * - M9
      - 1.6
      - 10.24
@@ -268,7 +268,12 @@ M8 carries the SRAMs' current across the strip from the VDD bump straps
 8 mV of the 14 mV of static drop at the SRAM of row 7, by the currents that
 sign-off's analysis of the rebuild of 93c2f45 gives and the sheet
 resistance of the layer, so the pairs stand at 5.12 um. No signal is routed
-on M8.
+on M8. Over the clock trunk the added pairs cost 8.8 ps of clock arrival at
+the tile pins (13.6 fF on the trunk's nets), so every other pair is cut over
+a 10.4 um column centred midway between the SRAMs and the tiles, where the
+clock script puts the trunk (``flow/dsp_segment/pdn_trunk_gap.tcl``, after
+pdngen). The pairs on the 10.24 um pitch run whole and carry the SRAMs'
+current across the column.
 
 The M6 pitch is a ninth of the tile pitch (8.555 um) and the pairs are
 centred on the channels, so every channel holds one VDD and VSS pair. One

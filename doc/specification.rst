@@ -473,7 +473,12 @@ BUFx24 stages, reaches the tile pins in 304 ps, while the tiles added at
 most 233 ps, so the segment's share became 320 ps. The tile's share then
 rose from 250 to 270 ps for power (see `Power budget`_), because its tree
 of BUFx8 and BUFx4 cells adds about 30 ps over the earlier BUFx24 tree, and
-the margin under the limit fell from 30 to 10 ps. The tree script still aims the tile pins at 300 ps on its
+the margin under the limit fell from 30 to 10 ps. The 270 ps come from the
+routed tile of the first trial with the smaller tree (270.0 ps latest,
+235.7 ps mean, at the tile pin as the tap drives it), whose tree reached
+272 ps at CTS, against 263 ps for the tree that was kept. The segment's own
+registers follow the tiles' mean arrival, at most 30 ps after it, so they
+stay under the tiles' latest flops: 320 + 236 + 30 = 586 ps on the budget. The tree script still aims the tile pins at 300 ps on its
 placement estimate, which read about 24 ps above the routed figure.
 
 The trunk is built of INVx13 repeaters at most 90 um apart in a column midway
@@ -595,11 +600,17 @@ We read each cause in the power report before changing it:
      - no, the register trees hold the 30 ps alignment with the tiles
 
 The three causes taken add up to about 19 mW, or about 146 mW for the
-segment. The pass chain's gated trees are counted once, on the smaller
+segment. Release 1.2 drew 144.7 mW, each tile 10.47 mW (run record
+"Segment power recovery"). The pass chain's gated trees are counted once, on the smaller
 tree. The smaller tile tree costs insertion delay, 242 to 263 ps at SS in
 the trial at CTS, which the clock budget in `Clock structure`_ takes up.
-The changes to the slice are meant to keep every output cycle for cycle,
-so the locked testbench and the interface are unchanged.
+The changes to the slice keep every output cycle for cycle, so the locked
+testbench and the interface are unchanged. A miter of the two RTL versions
+proves it with ``scan_en`` low, unbounded by k-induction and by PDR
+(``tests/formal``). The multiplier, alignment, adder and rounding blocks are
+cut there to free values that are equal where their inputs are, so the
+proof covers the registers and selection around them and not the
+arithmetic, which both versions share unchanged.
 
 Sign-off counts every tile at the power of one copy's run, whose cascade
 input is idle in the workload. In the other seven tiles slice 0's pass chain

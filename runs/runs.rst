@@ -256,3 +256,42 @@ figure.
      - none beyond a stock block's
      - as at ``5c8a912``; tile SIGNOFF PASS, segment SIGNOFF OPEN on the
        macro-overlap row alone
+   * - :doc:`power_recovery` tree trials v1 to v10 (release 1.1 placement)
+     - tile
+     - clock tree and its repair
+     - -0.3 (release 1.1 tree) to +12.5 (v9), placement estimate
+     - -
+     - -
+     - -
+     - -
+     - clock tree 3.93 mW (BUFx24) to 1.37 mW (all BUFx4), trial power on
+       release 1.1's activity
+   * - :doc:`power_recovery` routed trial (v9 tree, slice changes)
+     - tile
+     - routing and sign-off
+     - -4.9 (sign-off)
+     - -8.3
+     - +7.5 (flow, FF)
+     - 0
+     - none beyond a stock block's
+     - 10.23 mW; SIGNOFF FAIL on setup, alignment path
+   * - :doc:`power_recovery` trials t1 to t3 (repair 15 ps above zero)
+     - tile
+     - global route
+     - +16.2 (v9 tree), +15.3 (v3 tree)
+     - 0
+     - +10.0
+     - 0
+     - -
+     - v3 tree kept for insertion (262.5 ps at CTS)
+   * - :doc:`power_recovery` clean run at ``1753beb`` (release 1.2)
+     - both
+     - ``make signoff`` from a clean checkout, to GDS and sign-off
+     - +16.4 (segment), +13.6 (flat, SS), +13.5 (tile)
+     - 0
+     - +4.8 (segment), +7.5 (flat, FF), +7.5 (tile)
+     - 0
+     - none beyond a stock block's
+     - 144.7 mW segment, 10.47 mW tile; 4,195.9 um2 segment cells, VDD
+       drop 1.73%; tile SIGNOFF PASS, segment SIGNOFF OPEN on the
+       macro-overlap row alone; tile views 18.7 ps easier than flat at SS

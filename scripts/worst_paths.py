@@ -219,9 +219,9 @@ def write_tables(args, runs, results, report, views):
     name = args.name
     title = f"Worst paths of {name}"
     lines = [title, "=" * len(title), "",
-             f"Written by scripts/worst_paths.py. The sign-off run in {args.signoff} (verdict "
+             f"Written by scripts/worst_paths.py. The sign-off run in {args.shown_signoff} (verdict "
              f"{report.get('verdict', '?')}) was timed again on its layout/final.odb, with its SPEF of each corner "
-             f"and the mode SDCs of {args.root}.", "",
+             f"and the checkout's mode SDCs.", "",
              "Times are in ps from time 0, where every clock rises. For a port, the launch or "
              "capture clock is the arrival at the register that its budget refers to. A path under "
              "set_max_delay -ignore_clock_latency starts at 0 and has no capture clock (n/a).", ""]
@@ -273,6 +273,7 @@ def main():
     args = parser.parse_args()
     args.name = f"dsp_{args.level}"
     args.root = args.root.resolve()
+    args.shown_signoff = args.signoff or Path("build") / "signoff" / args.name
     args.signoff = (args.signoff or args.root / "build" / "signoff" / args.name).resolve()
     args.build = (args.build or args.signoff.parent.parent).resolve()
     args.out = args.out.resolve()
