@@ -274,6 +274,12 @@ trunk, more than the 1.5% estimated from the stripes removed and within the
 2% share. The tile pins' arrival fell by 10.5 ps, as the trunk trial
 predicted (8.8 ps), so the insertion grew only 6.2 ps for the tile's 16 ps.
 
+The tile views carry the segment SDCs' early derate of 0.90, a constant
+fitted to release 1.1's flat timing. Against the new flat timing no early,
+hold or setup arc of the views is more than 5.8 ps easier at SS, TT or FF
+(cascade setup at SS), so the derate still holds. The seven late
+``fab_result`` arcs at SS are the views' one miss (below).
+
 Power by class
 --------------
 
