@@ -492,8 +492,9 @@ These figures rest on estimates or stand in ``signoff/pending``:
   tile's early paths (run record "Tile views without the SDC's output
   loads"). With it they meet flat timing within 10 ps at TT and FF. At SS
   seven late clock-to-``fab_result`` arcs of ``u_tile[5]`` and ``u_tile[6]``
-  are 10.2 to 18.7 ps easier in the views than in flat timing, a miss that
-  stands in ``signoff/pending`` with its cause not traced. Flat timing of
+  are 10.2 to 18.7 ps easier in the views than in flat timing, because
+  their output buffers stand 30 to 58 um of wire from the pins inside the
+  tile. The miss stands in ``signoff/pending``. Flat timing of
   the segment meets every item with the true figures.
 - The static drop is 1.73% on VDD and 0.79% on VSS, on a bump plan that is
   an assumption of these notes, not the chip's, and at one alignment of the

@@ -378,12 +378,13 @@ Not met or not checked
   ``fab_result`` arcs of ``u_tile[5]`` and ``u_tile[6]`` are 10.2 to 18.7 ps
   easier in the views than in flat timing (``fab_result[21]`` of
   ``u_tile[6]``: view 453.2 ps, flat 471.9 ps). TT and FF are within 10 ps,
-  the segment nets behind these pins are 3.8 um long, and the cause was not
-  traced. The check's boundary table shows that these are the pins with the
-  smallest load in flat timing (12.0 fF at ``fab_result[21]`` of
-  ``u_tile[5]`` and ``u_tile[6]``, 14.1 to 17.4 fF at the same pin of the
-  other tiles), which points at the views' table for that arc, but the
-  table was not read. The item stands in ``signoff/pending``. Flat timing of the segment
+  and the segment nets behind these pins are 3.8 um long. The cause lies in
+  the tile: the output buffers of ``fab_result[21]``, ``[25]``, ``[22]`` and
+  ``[12]`` stand 30 to 58 um of wire from their west-edge pins
+  (``output484`` at y = 54.0 um, its pin at y = 8.4 um), and the views lump
+  that wire into an output pin capacitance of up to 11.2 fF (2.0 fF at most
+  in release 1.1), while flat timing sees its resistance. The fix, keeping
+  the port buffers beside their pins, was not tried in this release. The item stands in ``signoff/pending``. Flat timing of the segment
   passes every item, so the segment's own paths through these pins meet
   their budgets with the flat figures.
 - The segment stays open on the macro-overlap 'tool:' row.

@@ -26,8 +26,8 @@ tile SIGNOFF PASS and the segment SIGNOFF OPEN on the macro-overlap 'tool:'
 row alone: setup +16.4 ps at SS, hold +4.8 ps at FF, static drop 1.73% on
 VDD and 0.79% on VSS, DRC and LVS clean. Every project script passed but
 one: the tile views are up to 18.7 ps easier than flat timing on seven
-late `fab_result` arcs at SS, which stands in `signoff/pending` with its
-cause not traced. The segment is not signed off while the 'tool:' row
+late `fab_result` arcs at SS, whose output buffers stand 30 to 58 um of
+wire from their pins inside the tile. It stands in `signoff/pending`. The segment is not signed off while the 'tool:' row
 stands.
 
 The release to take is 1.2 (tag `v1.2`, commit `1753beb`,
