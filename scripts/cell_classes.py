@@ -3,20 +3,28 @@
 
 Usage: openroad -python -exit -no_splash scripts/cell_classes.py DATABASE.odb [--hold-endpoints]
 
-Fill, decap and the macros are left out. A cell is a clock cell when it drives a
-net of the clock tree (a net that reaches a register clock pin, a clock gate or a
-macro clock pin through buffers), so the trunk, taps, tree buffers and delay
-cells count there and the clock gates count apart. With --hold-endpoints the
-hold cells are also counted by the pins that their buffer chains reach.
+Fill, decap, well taps and the macros are left out, and tie cells count. A
+cell is a clock cell when it drives a net of the clock tree (a net that reaches
+a register clock pin, a clock gate or a macro clock pin through buffers), so the
+trunk, taps, tree buffers and delay cells count there and the clock gates count
+apart. Spare cells (spare_*) count apart from every other class, their flops
+and tie cells among them. With --hold-endpoints the hold cells are also counted
+by the pins that their buffer chains reach.
+
+The rules by name are shared with power_budget.py, check_vt_mix.py and
+check_floorplan.py, so this module imports odb only when it is run.
 """
 
 import collections
 import os
 import sys
 
-import odb
-
 MACROS = {"dsp_tile", "row_driver", "fakeregfile_128x64"}
+PORT_BUFFER_PREFIXES = ("input", "output", "scan_in_buffer_", "scan_out_buffer_")
+SPARE_PREFIX = "spare_"
+CLASSES = ["flops and latches", "other logic", "hold cells", "clock buffers", "clock delay cells", "clock gates",
+           "port buffers", "spare cells"]
+LEFT_OUT_TYPES = ("CORE_SPACER", "CORE_WELLTAP")
 
 
 def fail(message):
@@ -48,25 +56,40 @@ def clock_nets(block):
     return found
 
 
-def classify(inst, clock):
-    name = inst.getName()
-    master = inst.getMaster()
-    cell = master.getName()
+# CLASSES BY NAME
+def is_spare(name):
+    return name.lstrip("\\").startswith(SPARE_PREFIX)
+
+
+def is_port_buffer(name):
+    return name.lstrip("\\").startswith(PORT_BUFFER_PREFIXES)
+
+
+def class_of(name, cell, sequential, drives_clock):
+    """The class of a standard cell from its instance and master names and two facts of its connections."""
     if cell.startswith("TAPCELL"):
         return "taps"
+    # A spare flop or gate is no part of the clock, scan or logic, whatever its master.
+    if is_spare(name):
+        return "spare cells"
     if cell.startswith("ICG"):
         return "clock gates"
-    if master.isSequential() or cell.startswith(("SDF", "DFF", "DLL", "DHL")):
+    if sequential or cell.startswith(("SDF", "DFF", "DLL", "DHL")):
         return "flops and latches"
-    drives_clock = any(iterm.isOutputSignal() and iterm.getNet() is not None and iterm.getNet().getName() in clock
-                       for iterm in inst.getITerms())
     if drives_clock:
         return "clock delay cells" if name.startswith("clock_delay") else "clock buffers"
-    if name.startswith(("hold", "hold_eco")):
+    if name.startswith("hold"):
         return "hold cells"
-    if name.startswith(("input", "output")):
+    if is_port_buffer(name):
         return "port buffers"
     return "other logic"
+
+
+def classify(inst, clock):
+    drives_clock = any(iterm.isOutputSignal() and iterm.getNet() is not None and iterm.getNet().getName() in clock
+                       for iterm in inst.getITerms())
+    master = inst.getMaster()
+    return class_of(inst.getName(), master.getName(), master.isSequential(), drives_clock)
 
 
 def is_buffer(inst):
@@ -112,6 +135,8 @@ def hold_endpoint(inst):
 
 
 def main():
+    import odb
+
     if len(sys.argv) not in (2, 3) or (len(sys.argv) == 3 and sys.argv[2] != "--hold-endpoints"):
         fail("usage: cell_classes.py DATABASE.odb [--hold-endpoints]")
     if not os.path.isfile(sys.argv[1]):
@@ -127,14 +152,17 @@ def main():
     for inst in block.getInsts():
         master = inst.getMaster()
         cell = master.getName()
-        if cell in MACROS or cell.startswith(("FILLER", "DECAP")) or master.getType() != "CORE":
+        # Tie cells are CORE_TIELOW or CORE_TIEHIGH, and every spare group holds two.
+        if cell in MACROS or cell.startswith(("FILLER", "DECAP")) or not master.isCore() or \
+                master.getType() in LEFT_OUT_TYPES:
             continue
         kind = classify(inst, clock)
         counts[kind] += 1
         areas[kind] += master.getWidth() * master.getHeight() / microns ** 2
     die = block.getDieArea()
     print(f"die {die.dx() / microns:.3f} x {die.dy() / microns:.3f} um = {die.dx() * die.dy() / microns ** 2:.0f} um2")
-    for kind in sorted(counts, key=lambda name: -areas[name]):
+    kinds = CLASSES + sorted(set(counts) - set(CLASSES))
+    for kind in sorted(kinds, key=lambda name: (-areas[name], kinds.index(name))):
         print(f"{kind:20s} {counts[kind]:7d} {areas[kind]:9.1f} um2")
     print(f"{'all':20s} {sum(counts.values()):7d} {sum(areas.values()):9.1f} um2")
     if len(sys.argv) == 3:

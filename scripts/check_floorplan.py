@@ -7,6 +7,9 @@ import tomllib
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from cell_classes import is_spare  # noqa: E402
+
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TARGETS = os.path.join(REPOSITORY, "scripts", "floorplan_targets.toml")
 DESIGNS = {"tile": "dsp_tile", "segment": "dsp_segment"}
@@ -524,10 +527,15 @@ def scan_chains(design):
 
 
 def check_scan(design, results):
+    # Spare flops have every input tied low and stay off the chains, so they are counted apart.
     kinds = collections.Counter()
     scan_flops = []
+    spare_flops = 0
     for inst in design.block.getInsts():
         kind = sequential_kind(inst.getMaster())
+        if kind is not None and is_spare(inst.getName()):
+            spare_flops += 1
+            continue
         kinds[kind] += 1
         if kind == "scan":
             scan_flops.append(inst)
@@ -551,6 +559,8 @@ def check_scan(design, results):
     on_chain = sum(1 for inst in scan_flops if membership[inst.getId()] == 1)
     twice = sum(1 for count in membership.values() if count > 1)
     figure = f"{len(scan_flops)} scan flops, {kinds['plain']} non-scan flops, {on_chain} on {len(chains)} chains"
+    if spare_flops:
+        figure += f", {spare_flops} spare flops left out"
     if bad_enable:
         figure += f", SE not from scan_en: {listed(bad_enable)}"
         results.add("scan", FAIL, figure)
@@ -652,15 +662,18 @@ def check_tile_utilization(design, results):
     total = 0
     unplaced = 0
     cells = 0
+    spares = 0
     band_area = [0, 0]
     for inst in counted_cells(design):
         cells += 1
+        spares += is_spare(inst.getName())
         if not inst.isPlaced():
             unplaced += 1
             continue
         total += cell_area(inst)
         band_area[0 if centre_y(box(inst.getBBox())) < boundary else 1] += cell_area(inst)
-    results.add("placement", verdict(cells and not unplaced), f"{cells} standard cells and taps, {unplaced} unplaced")
+    results.add("placement", verdict(cells and not unplaced),
+                f"{cells} standard cells and taps ({spares} spare), {unplaced} unplaced")
 
     utilization = 100 * total / free_area
     figure = (f"{utilization:.1f} % ({total / design.dbu ** 2:.1f} um2 over {free_area / design.dbu ** 2:.1f} um2 of core "

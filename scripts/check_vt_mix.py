@@ -7,6 +7,9 @@ import tomllib
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from cell_classes import is_spare  # noqa: E402
+
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TARGETS = os.path.join(REPOSITORY, "scripts", "floorplan_targets.toml")
 TILE = "dsp_tile"
@@ -26,6 +29,7 @@ class CheckError(Exception):
 class Cells:
     def __init__(self):
         self.flavours = collections.Counter()
+        self.spares = collections.Counter()
         self.physical = collections.Counter()
         self.macros = collections.Counter()
         self.macro_sizes_um = {}
@@ -81,6 +85,8 @@ def read_cells(path, expected):
             unknown[f"{name} (no Vt suffix)"] += 1
             continue
         cells.flavours[FLAVOURS[match.group(1)]] += 1
+        if is_spare(inst.getName()):
+            cells.spares[FLAVOURS[match.group(1)]] += 1
 
     if unknown:
         names = ", ".join(f"{count} {name}" for name, count in sorted(unknown.items()))
@@ -97,6 +103,7 @@ def flavour_figure(flavours):
 
 def report(label, cells):
     print(f"{label + ' cells':<22} {'':<8} {flavour_figure(cells.flavours)}")
+    print(f"{label + ' spare cells':<22} {'':<8} {flavour_figure(cells.spares)}, counted among the cells")
     physical = ", ".join(f"{cells.physical[group]} {group} ({pattern})" for group, pattern in PHYSICAL.items())
     print(f"{label + ' left out':<22} {'':<8} {physical}")
     macros = ", ".join(f"{count} {name}" for name, count in sorted(cells.macros.items())) or "none"

@@ -12,6 +12,9 @@ import statistics
 import sys
 import tomllib
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from cell_classes import is_port_buffer, is_spare  # noqa: E402
+
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TILE = "dsp_tile"
 SEGMENT = "dsp_segment"
@@ -26,8 +29,8 @@ VT_SUFFIX = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 FABRIC_PINS = ("fab_a", "fab_a_valid", "fab_c", "fab_c_valid")
 
-CLASSES = ["clock tree buffers", "clock gates", "flops and latches", "hold buffers", "other logic",
-           "fill, taps and decaps"]
+CLASSES = ["clock tree buffers", "clock gates", "flops and latches", "hold buffers", "port buffers", "other logic",
+           "spare cells", "fill, taps and decaps"]
 HOLD_GROUPS = ["tile fab_a/fab_c pins", "other tile pins", "SRAM pins", "flop D pins", "flop scan inputs (SI)",
                "other"]
 HOLD_PRIORITY = ["tile fab_a/fab_c pins", "other tile pins", "SRAM pins", "flop D pins", "other",
@@ -273,9 +276,10 @@ class Netlist:
 # CLOCK TREE
 def clock_tree(netlist):
     # Roots behind the register clock pins
+    # Spare flops are clocked by a tie cell, so they root no tree.
     roots = set()
     for name in netlist.cells:
-        if not (netlist.is_sequential(name) or netlist.is_gate(name)):
+        if is_spare(name) or not (netlist.is_sequential(name) or netlist.is_gate(name)):
             continue
         library = netlist.masters[netlist.cells[name]]
         for pin, net in netlist.pins[name].items():
@@ -303,7 +307,7 @@ def clock_tree(netlist):
         net = pending.popleft()
         root, gate, depth = place[net]
         for name, pin in netlist.loads.get(net, []):
-            if name in cells:
+            if name in cells or (name is not None and is_spare(name)):
                 continue
             if netlist.is_buffer(name) or (netlist.is_gate(name) and pin == "CLK"):
                 cells[name] = (root, gate, depth + 1)
@@ -346,6 +350,8 @@ def gated_registers(netlist, clock, gate):
 def classify(netlist, clock, name):
     if name not in netlist.cells:
         return "fill, taps and decaps"
+    if is_spare(name):
+        return "spare cells"
     if netlist.is_gate(name):
         return "clock gates"
     if netlist.is_sequential(name):
@@ -354,6 +360,8 @@ def classify(netlist, clock, name):
         return "clock tree buffers"
     if re.split(r"[/.]", name)[-1].startswith("hold"):
         return "hold buffers"
+    if is_port_buffer(name):
+        return "port buffers"
     return "other logic"
 
 
@@ -466,6 +474,8 @@ def unit_of(level, clock, cell_class, reached, name, register_blocks):
         return f"clock tree of {root}, to {served}"
     if cell_class == "hold buffers":
         return "hold cells"
+    if cell_class == "spare cells":
+        return cell_class
     if cell_class == "flops and latches":
         return unit_name(level, register_stem(name))
 
@@ -774,7 +784,7 @@ def write_level(level_data, tile_figures, lines):
     # BY UNIT
     units = grouped(level_data, lambda name: level_data["units"][name])
     last = ["shared by several units"] + sorted(unit for unit in units if unit.startswith("clock tree")) + \
-        ["hold cells", "fill, taps and decaps"]
+        ["hold cells", "spare cells", "fill, taps and decaps"]
     lines += power_table(f"Standard cells of {level} by unit", "Unit", sorted_rows(units, last), total_label="Total")
     if level == SEGMENT:
         stems = grouped(level_data, lambda name: register_stem(name)
@@ -806,8 +816,8 @@ def write_level(level_data, tile_figures, lines):
 
     # CLOCK TREE
     counts = [len(gated_registers(netlist, level_data["clock"], name)) for name in netlist.cells
-              if netlist.is_gate(name)]
-    registers = sum(1 for name in netlist.cells if netlist.is_sequential(name))
+              if netlist.is_gate(name) and not is_spare(name)]
+    registers = sum(1 for name in netlist.cells if netlist.is_sequential(name) and not is_spare(name))
     lines += list_table(f"Clock tree of {level} by level",
                         ["Tree", "Level", "Buffers", "Dummy loads", "Cells", "Buffers (mW)", "Gates", "Gates (mW)"],
                         clock_rows(level_data), widths=[14, 6, 8, 8, 40, 10, 8, 10])
@@ -877,10 +887,12 @@ def main():
               f"{left:.3f} mW beyond the instance table and the tiles, which is that stated power for the "
               f"{srams} SRAMs.", "",
               "Clock tree buffers are the buffers and inverters on the nets from a clock pin to the register and "
-              "macro clock pins, and hold buffers are the cells named ``hold``. A register's unit is its name "
-              "without the bit index, and a block of the hierarchy without registers of its own is a unit by its "
-              "name. Other logic takes the unit of the registers, gates, macro pins or output ports that its "
-              "fan-out reaches, or counts as shared when it reaches several.", "",
+              "macro clock pins, and hold buffers are the cells named ``hold``. Port buffers are the cells named "
+              "``input``, ``output``, ``scan_in_buffer_`` and ``scan_out_buffer_``. Spare cells, named ``spare_``, "
+              "count apart from every other class and unit, their flops and tie cells among them. A register's unit "
+              "is its name without the bit index, and a block of the hierarchy without registers of its own is a "
+              "unit by its name. Other logic and port buffers take the unit of the registers, gates, macro pins or "
+              "output ports that their fan-out reaches, or count as shared when they reach several.", "",
               "A hold cell is counted by the pins at the far end of its chain of buffers and by the driver at its "
               "start. A chain that reaches several groups of pins counts in the first of them in the order of the "
               "table, but with flop scan inputs only when it reaches nothing else. A clock cell's level is its "

@@ -11,7 +11,7 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from flat_timing import NLDM, ROOT, standard_cells  # noqa: E402
+from flat_timing import FLOW_HOME, NLDM, ROOT, standard_cells  # noqa: E402
 
 SCRIPT = ROOT / "scripts" / "worst_paths.tcl"
 ROLES = {"SS": "slow", "TT": "typical", "FF": "fast"}
@@ -35,6 +35,15 @@ def resolve(name, root, build):
     if parts and parts[0] == "build":
         return build.joinpath(*parts[1:])
     return root / name
+
+
+def shown(path, args):
+    """A file's name in the tables, from $FLOW_HOME, the build folder or the checkout; None elsewhere."""
+    path = Path(path).resolve()
+    for base, prefix in ((FLOW_HOME.resolve(), "$FLOW_HOME/"), (args.build, "build/"), (args.root, "")):
+        if path.is_relative_to(base):
+            return prefix + path.relative_to(base).as_posix()
+    return None
 
 
 def digest(path):
@@ -218,7 +227,8 @@ def path_table(paths, caption):
 def write_tables(args, runs, results, report, views):
     name = args.name
     title = f"Worst paths of {name}"
-    lines = [title, "=" * len(title), "",
+    title_mark, section_mark = args.section_marks
+    lines = [title, title_mark * len(title), "",
              f"Written by scripts/worst_paths.py. The sign-off run in {args.shown_signoff} (verdict "
              f"{report.get('verdict', '?')}) was timed again on its layout/final.odb, with its SPEF of each corner "
              f"and the checkout's mode SDCs.", "",
@@ -228,7 +238,7 @@ def write_tables(args, runs, results, report, views):
     if views:
         lines += ["The macros are timed by the Liberty views that the sign-off configuration names, so paths inside "
                   "them are not seen. At SS these are " + ", ".join(f"``{path}``" for path in views) + ".", ""]
-    lines += ["Worst slack", "-----------", "",
+    lines += ["Worst slack", section_mark * len("Worst slack"), "",
               ".. list-table:: Worst slack of each mode and corner, sign-off's report.json against this run (ps)",
               "   :header-rows: 1", "",
               "   * - Mode", "     - Corner", "     - Setup, sign-off", "     - Setup, this run",
@@ -241,7 +251,7 @@ def write_tables(args, runs, results, report, views):
     figures = {(mode, corner): values for mode, _, corner, values in runs}
     for mode in dict.fromkeys(mode for mode, _, _, _ in runs):
         heading = f"Mode {mode}"
-        lines += [heading, "-" * len(heading), ""]
+        lines += [heading, section_mark * len(heading), ""]
         for check, corner in TABLE_CORNER.items():
             corners = [c for (m, c) in figures if m == mode]
             worst_corner = min(corners, key=lambda c: figures[(mode, c)][check])
@@ -269,11 +279,14 @@ def main():
     parser.add_argument("--threads", type=int, default=3, help="openroad threads in each session")
     parser.add_argument("--jobs", type=int, default=1, help="sessions at once")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds per session")
+    parser.add_argument("--section-marks", default="=-",
+                        help="underline characters of the title and the sections; ~^ for a table inside a run record")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "worst_paths")
     args = parser.parse_args()
+    if len(args.section_marks) != 2:
+        parser.error("--section-marks takes two characters")
     args.name = f"dsp_{args.level}"
     args.root = args.root.resolve()
-    args.shown_signoff = args.signoff or Path("build") / "signoff" / args.name
     args.signoff = (args.signoff or args.root / "build" / "signoff" / args.name).resolve()
     args.build = (args.build or args.signoff.parent.parent).resolve()
     args.out = args.out.resolve()
@@ -330,6 +343,14 @@ def main():
             failed += 1
         else:
             passed += 1
+    # The tables name no file by its absolute path, so that a record reads the same from any clone.
+    named = [args.signoff] + [path for _, path in macro_views(config, "SS", args.root, args.build)]
+    for path in named:
+        if shown(path, args) is None:
+            print(f"paths      FAIL  {path} lies outside $FLOW_HOME, {args.build} and {args.root}")
+            failed += 1
+    args.shown_signoff = shown(args.signoff, args)
+    views = [shown(path, args) for path in named[1:]]
     if failed:
         print(f"worst_paths {args.level}: {passed} passed, {failed} failed")
         return 1
@@ -360,7 +381,6 @@ def main():
         print(f"worst_paths {args.level}: {passed} passed, {failed} failed; no table written")
         return 1
 
-    views = [path for _, path in macro_views(config, "SS", args.root, args.build)]
     table = write_tables(args, runs, results, report, views)
     print(f"worst_paths {args.level}: {passed} passed, {failed} failed; table {table}")
     return 0
