@@ -500,9 +500,20 @@ the SRAMs to reach their M4 pins, M7 straps stitched to the tiles' M6 pins,
 and an M8 and M9 mesh. The M9 straps are the supply pins.
 
 Supply enters from package bumps on M9, with each rail on a 50 um pitch and
-a 16 um pad. These points are the sources of the static IR analysis, and
+a 16 um pad, the VDD array offset by 25 um in x and y from the VSS array.
+These points are the sources of the static IR analysis, and
 :doc:`integration` carries them as the chip's assumption. Each buffer SRAM
 counts 3 mW.
+
+The drop limit holds at every phase of the bump array. A segment is
+615.936 um tall, so each segment of a column sits 15.936 um further along
+the array than the one below, and over 216 segments every phase in y
+occurs. The column's place across the chip is not known, so every phase in
+x occurs as well. ``scripts/supply_phase_sweep.py`` samples the phase of
+both rails together over the 50 x 50 um cell of the array and refines
+around the worst of each rail until neighbouring samples differ by less
+than 0.05 points. Sign-off's supply sources are the worst phase of each
+rail.
 
 The static drop is at most 3% per rail. The tile's drop adds to the
 segment's, so the limit is shared out:
@@ -630,6 +641,115 @@ LVT is the first flavour, for flops and clock buffers among others. SLVT is
 used only where timing needs it, at most 28% of all cells across the macro.
 RVT may be used for leakage. The tiles hold about 91% of the cells (168,000
 of 184,000), so the tile's SLVT share must stay close to 28%.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a functional fix after tape-out needs
+new metal and via masks only, not new base layers for every segment. The
+spares serve the control logic, where change requests are expected:
+
+- in each slice, the mode decode, operand and addend selection, sign and
+  flag logic, result and cascade muxes, and the clock-gate enables
+- in the segment, the register file's decode, the feeders' address and
+  count logic, the tile configuration and the write port.
+
+Each group holds one cell of every kind below, all LVT, so that the SLVT
+share is not raised. The 2:1 mux is the AO22 with the group's inverter on
+its select.
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - Area (um2)
+   * - inverters
+     - ``INVx1``, ``INVx2``
+     - 0.044, 0.058
+   * - buffers
+     - ``BUFx2``, ``BUFx4``
+     - 0.073, 0.102
+   * - NAND, NOR, AND, OR
+     - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - 0.087 each
+   * - XOR, XNOR
+     - ``XOR2x1``, ``XNOR2x1``
+     - 0.175 each
+   * - AOI, OAI
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 0.117, 0.117, 0.146, 0.146
+   * - mux
+     - ``AO22x1``
+     - 0.131
+   * - flop
+     - ``SDFHx1``
+     - 0.365
+   * - ties
+     - ``TIELOx1``, ``TIEHIx1``
+     - 0.044 each
+
+A group is 18 cells and 2.085 um2. Every cell is named
+``spare_<group>_<role>`` and is placed fixed. Every input, the flop's clock,
+data and scan pins included, is tied to ``spare_<group>_low`` from the
+group's own ``TIELOx1``. Outputs are open, and the ``TIEHIx1`` drives
+``spare_<group>_high`` with no load, as a constant 1 for a later change. The
+cells count in cell totals, area, utilization, power and the SLVT share. The
+power tables list them as a class of their own.
+
+The spare flops are not on the scan chains, so the chains and their lengths
+are unchanged. A change that uses a spare flop moves its clock pin from the
+tie net to the leaf net of the nearest clock-tree buffer, and its data pin to
+the new logic. Its ``SE`` stays tied low, so the flop captures its data pin
+in shift mode and is not scanned. A change that must scan it can move
+``SI`` and ``SE`` onto a chain beside it, between two neighbouring flops.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Placed at
+     - Cells
+     - Area (um2)
+   * - ``dsp_tile``
+     - 18
+     - per slice, 8 at the centres of its control registers and 1 at the
+       centre of its cascade output register
+     - 324
+     - 37.53
+   * - ``dsp_segment``
+     - 20
+     - 2 per tile row among its feeder's and configuration's control
+       registers, 2 by the register file, 1 by the write port, 1 by the
+       register port
+     - 360
+     - 41.70
+
+This is about 1% of each level's standard-cell area. The tile keeps its
+outline and stays within 58.9% utilization (section `Tile outline`_).
+
+The groups are placed after global placement, at the centres that k-means
+clustering finds among the control registers of each region, so they follow
+the logic that they serve. Control registers are those of at most three bits
+in a slice (ten in a segment module), and the clock gates. In the segment no
+group enters the 5 um column of the clock trunk, whose cells the tree step
+places on the first free sites beside their wanted points.
+
+Every control register must lie within 20 um (x plus y) of a complete group.
+A spare gate 20 um away brings about 40 um of wire into the path, which is
+7 fF at 0.173 fF/um. At SS a ``BUFx2`` then takes about 46 ps and a
+``NAND2x1`` about 62 ps (27 and 30 ps at 2 fF), and the driver of the net
+some 10 ps more. Release 1.2.1 had at least 116 ps of setup slack at SS into
+every control register of the tile, and at least 161 ps into the register
+file, write port, register port and tile configuration of the segment, so a
+gate added in series fits anywhere in reach. The feeders' pointers and
+clock-gate enables had 45 ps, where a spare fits only in place of an
+existing gate, or within about 8 um of a group when it is added in series.
+``flow/common/check_spares.tcl`` checks the rule, and that every group is
+complete, fixed, tied and unused, on each level's final database.
+
+The metal-only change procedure is in :doc:`integration`.
 
 Control
 -------

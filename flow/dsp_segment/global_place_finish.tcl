@@ -72,3 +72,36 @@ foreach bterm [$block getBTerms] {
   incr moved
 }
 puts "Moved $moved scan input buffers to their ports"
+
+# SPARE CELLS
+# The groups are placed once the registers have their global places, at the
+# centres of each tile row's feeder and configuration registers and of the
+# register file, write port and register port. They stay fixed from here to
+# the end. No group enters the clock trunk's column, whose cells the tree step
+# places on the first free sites beside their wanted points.
+source [file join [file dirname [info script]] spare_plan.tcl]
+set rows [spare_rows $block]
+set taken [spare_occupancy $block $rows]
+set sram_east 0
+set tile_west ""
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "fakeregfile_128x64"} {
+    set sram_east [expr {max($sram_east, [[$inst getBBox] xMax])}]
+  } elseif {$master eq "dsp_tile"} {
+    set west [[$inst getBBox] xMin]
+    set tile_west [expr {$tile_west eq "" ? $west : min($tile_west, $west)}]
+  }
+}
+set trunk_x [expr {($sram_east + $tile_west) / 2}]
+set trunk_half [expr {round(2.5 * [$block getDbUnitsPerMicron])}]
+spare_take $rows taken [expr {$trunk_x - $trunk_half}] 0 [expr {$trunk_x + $trunk_half}] [[$block getDieArea] yMax]
+
+set plan [segment_spare_plan $block]
+set spare_count 0
+dict for {name centre} $plan {
+  incr spare_count [llength [spare_group_create $block $rows taken $name {*}$centre]]
+}
+global_connect
+spare_protect $block
+puts "Placed $spare_count spare cells in [dict size $plan] groups"

@@ -94,7 +94,8 @@ for {set chain 0} {$chain < $main_chains} {incr chain} {
   incr reported [lindex [dict get $tile_chain_counts $chain] 0]
 }
 set file [open [file join $::env(TILE_VIEWS) dsp_tile.v]]
-set netlist_flops [regexp -all -line {^\s*SDF\w+\s} [read $file]]
+# The tile's spare flops are on no chain.
+set netlist_flops [regexp -all -line {^\s*SDF\w+\s+(?!spare_)} [read $file]]
 close $file
 if {$reported != $netlist_flops} {
   error "$::env(TILE_SCAN_CHAINS) lists $reported tile flops, the tile netlist in $::env(TILE_VIEWS) has $netlist_flops"

@@ -4,7 +4,7 @@ export PROJECT_ROOT := $(abspath $(TILE_FLOW)/../..)
 export DESIGN_NAME = dsp_tile
 export PLATFORM = asap7
 export WORK_HOME = $(PROJECT_ROOT)/build/dsp_tile
-export FLOW_VARIANT = base
+export FLOW_VARIANT ?= base
 
 # RUN CONTROL
 # Runs repeat exactly only at a fixed thread count.
@@ -56,7 +56,7 @@ export PLACE_DENSITY = 0.66
 export PRE_GLOBAL_PLACE_TCL = $(TILE_FLOW)/pre_global_place.tcl
 # The hook buffers the ports itself and fixes each buffer beside its pin.
 export DONT_BUFFER_PORTS = 1
-export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/post_global_place.tcl
 export PRE_RESIZE_TCL = $(TILE_FLOW)/release_bands.tcl
 
 # SCAN

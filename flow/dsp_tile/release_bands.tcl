@@ -17,7 +17,8 @@ foreach region [$block getRegions] {
 # them like other cells.
 set released 0
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "FIRM" && [string match SDF* [[$inst getMaster] getName]]} {
+    if {[$inst getPlacementStatus] eq "FIRM" && [string match SDF* [[$inst getMaster] getName]]
+        && ![string match spare_* [$inst getName]]} {
         $inst setPlacementStatus PLACED
         incr released
     }

@@ -15,7 +15,7 @@ TILE_CORNERS := ss tt ff
 # Stage reported by tile-report and tile-clock, and source of tile-views.
 TILE_STAGE ?= 6_final
 
-.PHONY: tile-cts tile-grt tile-route tile-final tile-report tile-clock tile-port-cells tile-views tile-views-check tile-views-flat
+.PHONY: tile-cts tile-grt tile-route tile-final tile-report tile-clock tile-port-cells tile-spares tile-views tile-views-check tile-views-flat
 
 # STAGES
 tile-cts:
@@ -44,6 +44,11 @@ tile-clock:
 # pin's capacitance.
 tile-port-cells:
 	TILE_FLOW=$(CURDIR)/flow/dsp_tile TILE_PORT_DB=$(TILE_RESULTS)/$(TILE_STAGE).odb openroad -no_init -no_splash -exit flow/dsp_tile/check_port_cells.tcl
+
+# Fails unless every spare group of the stage is complete, fixed and unused,
+# and every control register lies within reach of a group (spare_plan.tcl).
+tile-spares:
+	SPARE_LEVEL=dsp_tile SPARE_DB=$(TILE_RESULTS)/$(TILE_STAGE).odb PROJECT_ROOT=$(CURDIR) openroad -no_init -no_splash -exit flow/common/check_spares.tcl
 
 # VIEWS
 # Each corner's Liberty comes from a session of its own. The views are written

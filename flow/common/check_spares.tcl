@@ -1,0 +1,180 @@
+# Fails unless every spare group of the level is complete, fixed, tied and
+# unused, and every control register lies within the level's reach of a
+# complete group.
+foreach name {SPARE_LEVEL SPARE_DB PROJECT_ROOT} {
+    if {![info exists ::env($name)]} {
+        error "spare check: set $name"
+    }
+}
+set level $::env(SPARE_LEVEL)
+if {$level ni {dsp_tile dsp_segment}} {
+    error "spare check: unknown level $level"
+}
+source [file join $::env(PROJECT_ROOT) flow $level spare_plan.tcl]
+read_db $::env(SPARE_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# EXPECTED GROUPS
+if {$level eq "dsp_tile"} {
+    set expected {}
+    foreach slice {0 1} {
+        for {set index 1} {$index <= $::spare_control_groups} {incr index} {
+            lappend expected "s${slice}_$index"
+        }
+        lappend expected "s${slice}_cascade"
+    }
+    set control [concat [tile_control_registers $block 0] [tile_control_registers $block 1]]
+} else {
+    set expected {}
+    dict for {region spec} [segment_spare_regions] {
+        set count [lindex $spec 1]
+        if {$count == 1} {
+            lappend expected $region
+        } else {
+            for {set index 1} {$index <= $count} {incr index} {
+                lappend expected "${region}_$index"
+            }
+        }
+    }
+    set control [segment_all_control_registers $block]
+}
+if {[llength $control] == 0} {
+    error "spare check: no control registers found in $::env(SPARE_DB)"
+}
+
+# GROUPS
+set problems {}
+set groups {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+        continue
+    }
+    set role ""
+    foreach candidate [dict keys $::spare_roles] {
+        if {[string match "*_$candidate" $name]} {
+            set role $candidate
+        }
+    }
+    if {$role eq ""} {
+        lappend problems "$name has no known role"
+        continue
+    }
+    set group [string range $name 6 end-[expr {[string length $role] + 1}]]
+    dict set groups $group $role $inst
+}
+
+set area 0.0
+set centres {}
+foreach group $expected {
+    if {![dict exists $groups $group]} {
+        lappend problems "group $group is missing"
+        continue
+    }
+    set members [dict get $groups $group]
+    set low [$block findNet "spare_${group}_low"]
+    set xs 0.0
+    set ys 0.0
+    set complete 1
+    foreach {role cell} $::spare_roles {
+        if {![dict exists $members $role]} {
+            lappend problems "spare_${group}_$role is missing"
+            set complete 0
+            continue
+        }
+        set inst [dict get $members $role]
+        set master [$inst getMaster]
+        if {[$master getName] ne "$cell$::spare_flavour"} {
+            lappend problems "[$inst getName] is [$master getName], expected $cell$::spare_flavour"
+            set complete 0
+        }
+        if {![$inst isFixed]} {
+            lappend problems "[$inst getName] is not fixed"
+            set complete 0
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal]} {
+                if {$net eq "NULL" || $low eq "NULL" || [$net getName] ne [$low getName]} {
+                    lappend problems "[$inst getName]/[[$iterm getMTerm] getName] is not tied to spare_${group}_low"
+                    set complete 0
+                }
+            } elseif {[$iterm isOutputSignal] && $role ni {tielo tiehi}} {
+                if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+                    lappend problems "[$inst getName]/[[$iterm getMTerm] getName] has a load"
+                    set complete 0
+                }
+            }
+        }
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        lassign [spare_centre $inst] cx cy
+        set xs [expr {$xs + $cx}]
+        set ys [expr {$ys + $cy}]
+    }
+    if {$low eq "NULL"} {
+        lappend problems "spare_${group}_low is missing"
+        set complete 0
+    } elseif {[dict exists $members tielo]} {
+        set driver [[dict get $members tielo] findITerm L]
+        if {$driver eq "NULL" || [$driver getNet] eq "NULL" || [[$driver getNet] getName] ne [$low getName]} {
+            lappend problems "spare_${group}_low is not driven by spare_${group}_tielo"
+            set complete 0
+        }
+    }
+    if {$complete} {
+        set count [expr {[llength $::spare_roles] / 2}]
+        lappend centres [list $group [expr {$xs / $count}] [expr {$ys / $count}]]
+    }
+}
+foreach group [dict keys $groups] {
+    if {$group ni $expected} {
+        lappend problems "group $group is not in the plan"
+    }
+}
+
+# REACH
+set worst 0.0
+set worst_name ""
+foreach inst $control {
+    lassign [spare_centre $inst] rx ry
+    set nearest ""
+    foreach centre $centres {
+        lassign $centre group gx gy
+        set distance [expr {(abs($rx - $gx) + abs($ry - $gy)) / $dbu}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    if {$nearest eq ""} {
+        break
+    }
+    if {$nearest > $worst} {
+        set worst $nearest
+        set worst_name [$inst getName]
+    }
+}
+if {[llength $centres] == 0} {
+    lappend problems "no complete spare group"
+} elseif {$worst > $::spare_reach} {
+    lappend problems [format "control register %s lies %.1f um from the nearest complete group, limit %.1f um" $worst_name $worst $::spare_reach]
+}
+
+set cells 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE" && ![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
+        set cells [expr {$cells + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+}
+puts [format "Spare groups: %d complete of %d planned, %.2f um2 (%.2f%% of %.1f um2 of standard cells)" \
+    [llength $centres] [llength $expected] $area [expr {100.0 * $area / $cells}] $cells]
+puts [format "Control registers: %d, farthest %.1f um from a complete group (%s), limit %.1f um" \
+    [llength $control] $worst $worst_name $::spare_reach]
+if {[llength $problems]} {
+    foreach problem [lrange $problems 0 19] {
+        puts "  $problem"
+    }
+    error "spare check: [llength $problems] problems"
+}
+puts "SPARE CHECK PASS"
