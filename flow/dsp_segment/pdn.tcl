@@ -46,7 +46,10 @@ add_pdn_stripe -grid segment -layer M7 -width 0.288 -spacing 0.096 -pitch 5.76 -
 # about 8 of the 14 mV of static drop at the SRAM of row 7 (two pairs of 1.6 um over 17 um, 2 mA each). No signal
 # routes on M8, so the pairs stand twice as dense.
 add_pdn_stripe -grid segment -layer M8 -width 1.6 -spacing 0.4 -pitch 5.12 -offset 2.0
-add_pdn_stripe -grid segment -layer M9 -width 1.6 -spacing 0.4 -pitch 10.24 -offset 2.0
+# The M9 pairs stand at the M8 pitch, so that a bump's pad covers three straps of its net at any phase of the bump
+# array. At 10.24 um a pad fed one or two, and with a bump column 40 um east of the SRAMs the static drop at their pins
+# reached 2.23% (VDD) and 2.10% (VSS), most of it in M8. No signal routes on M9.
+add_pdn_stripe -grid segment -layer M9 -width 1.6 -spacing 0.4 -pitch 5.12 -offset 2.0
 
 add_pdn_connect -grid segment -layers {M1 M2}
 add_pdn_connect -grid segment -layers {M2 M5}
