@@ -231,8 +231,38 @@ sign-off measures it, and the lockup latches are left out.
      - 6.9
 
 In release 1.2 the same tree settings gave 254.7, 228.3, 47.9 and 5.6 ps at
-SS. With the port buffers at their pins the placement changed, and the
-earliest arrival fell by 7.2 ps while the latest rose by 5.6 ps; which
-registers moved was not traced. The latest arrival at SS stays 9.7 ps under the 270 ps that the segment's
-clock budget gives the tile. Most of the insertion is the two-level
+SS. The rise in release 1.2.1 follows from the port buffers at their pins,
+which drew the registers on the west-edge nets (``cfg_mode`` and
+``fab_result``) to the west edge. We traced every register's clock path at SS
+on both routed tiles:
+
+- Latest end (+5.6 ps). Slice 0's ``m2_control``, ``m1_control`` and
+  ``op_control`` gates moved from x = 46 um to x = 6 to 8 um, and its
+  ``result`` gate from (51, 22) to (6, 8) um. Their branch now ends in a BUFx4
+  leaf stage of 43.3 ps (35.3 ps before). The trim took out
+  ``delaybuf_13_clk`` as intended, and the four gates then tie at 260 ps, so
+  the trim stops there.
+- Earliest end (-7.2 ps). The builder grouped the gates afresh. In
+  release 1.2 ``delaybuf_12_clk`` stood ahead of slice 1's ``m2_data`` gate.
+  In release 1.2.1 that gate shares a leaf with slice 1's ``op_control``,
+  which took the leaf's delay buffers, and its gate arrives at 115.7 ps
+  instead of 137.7 ps.
+- Cascade window (+5.9 ps, all of it on the capture side). The capture
+  flops arrive at 239.7 to 248.2 ps against 237.5 to 241.3 ps. With the slice
+  control registers gone from the south-east of the tile, its leaves carry 22
+  and 16 capture flops, or mix them with registers up to 20 um north.
+- No port cell displaced a tree buffer (the largest move of a clock cell at
+  legalization was 3.6 um), and the port-cell pull after the tree moved no
+  buffer or clock gate.
+
+Three fixes were tried by trial to global route from the placement of
+release 1.2.1: a delay buffer ahead of the earliest gate with a 5 ps floor
+(skew at SS 61.6 to 55.2 ps), the same without the floor (41.6 ps), and
+removing delay buffers past the tie (45.3 ps, and 16.3 ps less insertion).
+Each cost 5 to 6 ps of setup slack at SS, so none was taken, and the
+cascade window did not change in any of them, since neither the trim nor
+the port cells reach the capture flops' leaves. A clock buffer of their own
+for each of the two cascade rows ahead of the tree would let the builder
+balance them apart; it was not tried. The latest arrival at SS stays 9.7 ps
+under the 270 ps that the segment's clock budget gives the tile. Most of the insertion is the two-level
 structure, a tree to the 50 clock gates followed by a tree below each gate.

@@ -211,6 +211,52 @@ proc spare_clusters {points count} {
         }
         set centres $moved
     }
+
+    # What counts is the farthest register from its group, so each centre then
+    # moves to the point that minimizes its cluster's largest x-plus-y distance:
+    # the middle of the cluster's ranges of x + y and x - y.
+    for {set pass 0} {$pass < 30} {incr pass} {
+        set ranges [lrepeat $count {}]
+        foreach point $sorted {
+            lassign $point px py
+            set nearest 0
+            set distance ""
+            set index 0
+            foreach centre $centres {
+                lassign $centre cx cy
+                set d [expr {abs($px - $cx) + abs($py - $cy)}]
+                if {$distance eq "" || $d < $distance} {
+                    set distance $d
+                    set nearest $index
+                }
+                incr index
+            }
+            set u [expr {$px + $py}]
+            set v [expr {$px - $py}]
+            set range [lindex $ranges $nearest]
+            if {$range eq ""} {
+                lset ranges $nearest [list $u $u $v $v]
+            } else {
+                lassign $range u0 u1 v0 v1
+                lset ranges $nearest [list [expr {min($u0, $u)}] [expr {max($u1, $u)}] [expr {min($v0, $v)}] [expr {max($v1, $v)}]]
+            }
+        }
+        set moved {}
+        foreach range $ranges centre $centres {
+            if {$range eq ""} {
+                lappend moved $centre
+                continue
+            }
+            lassign $range u0 u1 v0 v1
+            set u [expr {($u0 + $u1) / 2.0}]
+            set v [expr {($v0 + $v1) / 2.0}]
+            lappend moved [list [expr {($u + $v) / 2.0}] [expr {($u - $v) / 2.0}]]
+        }
+        if {$moved eq $centres} {
+            break
+        }
+        set centres $moved
+    }
     return $centres
 }
 
