@@ -17,14 +17,14 @@ space := $() $()
 TILE_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/dsp_tile.json'))['files']))")
 TILE_STAGES := 1=$(subst $(space),$(comma),$(TILE_RTL)),designs/dsp_tile.json,flow/dsp_tile/config.mk,flow/dsp_tile/dsp_tile.sdc \
                2=flow/dsp_tile/scan_swap.tcl,flow/dsp_tile/floorplan.tcl,flow/dsp_tile/pins.tcl,flow/dsp_tile/pdn.tcl,flow/dsp_tile/tile_geometry.tcl \
-               3=flow/dsp_tile/release_bands.tcl,flow/dsp_tile/cascade_flops.tcl,flow/dsp_tile/cascade_rows.tcl,flow/dsp_tile/pre_global_place.tcl,flow/dsp_tile/port_cells.tcl,flow/dsp_tile/scan_stitch.tcl \
+               3=flow/dsp_tile/release_bands.tcl,flow/dsp_tile/cascade_flops.tcl,flow/dsp_tile/cascade_rows.tcl,flow/dsp_tile/pre_global_place.tcl,flow/dsp_tile/port_cells.tcl,flow/dsp_tile/scan_stitch.tcl,flow/dsp_tile/post_global_place.tcl,flow/dsp_tile/spare_plan.tcl,flow/common/spare_cells.tcl \
                4=flow/dsp_tile/pre_cts.tcl,flow/dsp_tile/post_cts.tcl,flow/dsp_tile/clock_trim.tcl
 
 .PHONY: ci model-test cases-check bench mutants coverage tile-guard tile-synth tile-gp tile-place tile-early floorplan-check segment-tile-views segment-synth segment-early
 
 # MODEL
 model-test:
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_handoff_sdc.py
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_handoff_sdc.py tests/test_release_tags.py tests/test_cell_classes.py tests/test_record_paths.py
 
 cases-check:
 	$(PYTHON) model/generate_cases.py --check
@@ -58,6 +58,12 @@ tile-early: tile-gp
 floorplan-check: tile-place
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py --level tile --stage placed --odb $(TILE_RESULTS)/3_place.odb --config flow/dsp_tile/config.mk --scan-pending
 
+# RELEASES
+# A clone holds no tags, so they are made again from the committed table.
+.PHONY: release-tags
+release-tags:
+	$(PYTHON) scripts/release_tags.py
+
 # CONTINUOUS INTEGRATION
 ci:
 	bash scripts/ci.sh
@@ -81,12 +87,12 @@ SEGMENT_RTL := $(filter-out rtl/dsp_tile.sv,$(shell $(PYTHON) -c "import json; p
 SEGMENT_FILES = $(subst $(space),$(comma),$(strip $(wildcard $(1))))
 SEGMENT_STAGES = 1=$(call SEGMENT_FILES,$(SEGMENT_RTL) rtl/row_driver.sv models/fakeregfile_128x64.sv flow/dsp_segment/config.mk flow/dsp_segment/*.sdc build/dsp_tile/views/dsp_tile*.lib build/dsp_tile/views/dsp_tile_blackbox.v build/dsp_tile/views/dsp_tile.lef views/row_driver*) \
                  2=$(call SEGMENT_FILES,flow/dsp_segment/outline.py flow/dsp_segment/scan_swap.tcl flow/dsp_segment/floorplan.tcl flow/dsp_segment/pdn.tcl flow/dsp_segment/pdn_check.tcl flow/dsp_segment/pdn_trunk_gap.tcl) \
-                 3=$(call SEGMENT_FILES,flow/dsp_segment/global_place_setup.tcl flow/dsp_segment/global_place_finish.tcl flow/dsp_segment/scan_stitch.tcl build/dsp_tile/views/scan_chains.txt) \
+                 3=$(call SEGMENT_FILES,flow/dsp_segment/global_place_setup.tcl flow/dsp_segment/global_place_finish.tcl flow/dsp_segment/scan_stitch.tcl flow/dsp_segment/spare_plan.tcl flow/common/spare_cells.tcl build/dsp_tile/views/scan_chains.txt) \
                  4=$(call SEGMENT_FILES,flow/dsp_segment/clock_*.tcl flow/dsp_segment/post_cts.tcl) \
                  5=$(call SEGMENT_FILES,flow/dsp_segment/eco_hold*.tcl scripts/flat_timing.py scripts/flat_timing.tcl) \
                  6=$(call SEGMENT_FILES,flow/dsp_segment/final_report_setup.tcl $(wildcard build/dsp_tile/views/dsp_tile.gds))
 
-.PHONY: segment-guard segment-place segment-final
+.PHONY: segment-guard segment-place segment-final segment-spares
 
 segment-guard: segment-tile-views
 	$(PYTHON) scripts/stage_guard.py build/dsp_segment dsp_segment $(SEGMENT_STAGES)
@@ -99,6 +105,9 @@ segment-place: segment-guard
 
 segment-final: segment-guard
 	$(ORFS) DESIGN_CONFIG=$(SEGMENT_CONFIG) finish
+
+segment-spares:
+	SPARE_LEVEL=dsp_segment SPARE_DB=$(SEGMENT_RESULTS)/6_final.odb PROJECT_ROOT=$(CURDIR) openroad -no_init -no_splash -exit flow/common/check_spares.tcl
 
 # HAND-OFF VIEWS
 # The Liberty models come from one flat OpenSTA session per corner, run side by
@@ -170,3 +179,6 @@ HANDOFF_BUILD ?= build
 
 handoff-compare:
 	$(PYTHON) scripts/handoff_sdc.py compare --build $(HANDOFF_BUILD) --handoff $(HANDOFF) --work $(HANDOFF_COMPARE)
+
+# METAL-ONLY ECO
+include flow/eco/eco.mk

@@ -421,6 +421,75 @@ flop. All five counts are even, so a chain unloads the values it was loaded
 with. ``scripts/scan_shift.py`` shifted through all five chains of the routed
 netlist of that run.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry fixed groups of spare cells for a change after tape-out
+that needs new metal and via masks only. The groups, their cells and the
+rule that places them within 20 um of every control register are in
+:doc:`specification`, section "Spare cells". Every spare is named
+``spare_<group>_<role>``, its inputs are tied to its group's ``TIELOx1`` on
+the net ``spare_<group>_low``, and its outputs are open. The spare flops are
+off the scan chains.
+
+A change is written as an ECO list, one line a connection:
+
+.. list-table:: ECO list lines
+   :header-rows: 1
+
+   * - Line
+     - Effect
+   * - ``buffer SPARE NET SINK...``
+     - the named loads of ``NET`` move behind the spare buffer
+   * - ``invpair FIRST SECOND NET SINK...``
+     - the same through two spare inverters in series
+   * - ``connect SPARE/PIN NET [SINK...]``
+     - a spare's pin joins ``NET``; for an output pin, ``NET`` is a new net
+       and the named loads move onto it
+
+Names are written as in the Verilog netlist, and a lone ``*`` stands for
+every load of the net. A used spare flop has its clock pin moved to the
+nearest leaf net of the clock tree that traces back to ``clk`` through
+buffers and inverters only.
+
+The stage (``flow/eco/metal_eco.tcl``) reads a routed database and the list,
+and refuses, writing nothing, a list that names a spare already in use, a
+cell that is not a free spare of its role, or a sink that is not on its net.
+It makes the connections, takes up the wires of every touched net and routes
+them again on the flow's layers, and writes the result as a variant of the
+level's flow (``FLOW_VARIANT``), whose report and GDS come from the flow's
+own targets. No cell is added, removed, resized or moved. The router also
+moves wires of neighbouring nets, clock nets with their non-default rule
+among them, so the patch reaches M1 (via enclosures on the spares' pins) to
+M5 in the tile and up to M7 in the segment, never the supply layers above.
+
+A receiving team makes a change as follows:
+
+1. Build the release's database from its commit in a folder of its own,
+   ``make tile-eco ECO_BASE_COMMIT=<commit> ECO_LIST=<list> ECO_NAME=<name>``
+   (or ``segment-eco``), or start from a database at hand with
+   ``ECO_START=<6_final.odb>``. ``doc/releases.csv`` names each release's
+   commit.
+2. The stage writes ``build/<level>/results/asap7/<level>/<name>/6_final.odb``
+   and ``6_final.gds``.
+3. Sign it off with the level's ECO configuration,
+   ``signoff run signoff/dsp_tile_eco.toml -D variant=<name>`` (or
+   ``dsp_segment_eco.toml``). Its ``[frozen]`` section compares the result
+   with the start and keeps the base layers, placement, pins and their order,
+   outline, ports and clock tree, and the layers above the routed ones.
+   ``equiv`` and ``rtl`` compare the changed netlist with the synthesized
+   netlist and the RTL, so a functional change also needs the changed RTL and
+   its synthesized netlist in ``[files]``.
+4. Frozen's figures (cells added, removed, resized and moved, nets rerouted)
+   and the masks that changed go with the change.
+
+``make signoff`` rehearses one change on each level (run record "Release
+1.3"): in each slice of the tile the addend selection's bit 63, which carries
+the cascade word's sign, to ``m3_addend[63]`` through a spare buffer (slice
+0) and a spare inverter pair (slice 1), and in the segment the register
+file's ``command_addr[7]``, a tile-select decode input, through a spare
+buffer.
+
 Row driver
 ----------
 

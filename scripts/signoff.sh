@@ -42,11 +42,19 @@ step tile-flow make tile-place
 step tile-final make --no-print-directory -f flow/dsp_tile/tile.mk tile-final
 step tile-views make --no-print-directory -f flow/dsp_tile/tile.mk tile-views TILE_STAGE=6_final
 step tile-port-cells make --no-print-directory -f flow/dsp_tile/tile.mk tile-port-cells TILE_STAGE=6_final
+step tile-spares make --no-print-directory -f flow/dsp_tile/tile.mk tile-spares TILE_STAGE=6_final
 step tile-clock make --no-print-directory -f flow/dsp_tile/tile.mk tile-clock TILE_STAGE=6_final
 
 # SEGMENT
-# The tile's sign-off runs beside the segment's flow, which reads only the tile's views.
-step tile-signoff signed_off build/signoff_logs/dsp_tile.log signoff run signoff/dsp_tile.toml -j 4 --record &
+# The tile's sign-off, and its metal-only change on the spares with that
+# change's own sign-off, run beside the segment's flow, which reads only the
+# tile's views.
+(
+    step tile-signoff signed_off build/signoff_logs/dsp_tile.log signoff run signoff/dsp_tile.toml -j 4 --record
+    step eco-refusals make --no-print-directory eco-refusals
+    step tile-eco make --no-print-directory tile-eco ECO_NAME=eco
+    step tile-eco-signoff signed_off build/signoff_logs/dsp_tile_eco.log signoff run signoff/dsp_tile_eco.toml -j 4 --record --out build/signoff/dsp_tile_eco
+) &
 step segment-flow make segment-final TILE_VIEW_STAGE=6_final
 # The committed bump feed points must match the grid that was built.
 power_sources_current() {
@@ -54,11 +62,17 @@ power_sources_current() {
         diff build/power_sources.toml signoff/dsp_segment.sources.toml
 }
 step power-sources power_sources_current
+step segment-spares make --no-print-directory segment-spares
 wait
 
 # SEGMENT SIGN-OFF AND PROJECT SCRIPTS
-# Four groups side by side, about twelve cores in all.
+# Five groups side by side, about fifteen cores in all. The segment's
+# metal-only change waits for its own sign-off until the main one is done, to
+# keep two sign-off runs of the segment from sharing the memory.
 step segment-signoff signed_off build/signoff_logs/dsp_segment.log signoff run signoff/dsp_segment.toml -j "$JOBS" --record &
+(
+    step segment-eco make --no-print-directory segment-eco ECO_NAME=eco
+) &
 (
     step segment-flat-timing python3 scripts/flat_timing.py --level segment --jobs 3 --out build/flat_timing
     step tile-flat-clocks python3 scripts/flat_timing.py --level tile --jobs 3 --out build/flat_timing
@@ -80,11 +94,16 @@ step segment-signoff signed_off build/signoff_logs/dsp_segment.log signoff run s
 ) &
 wait
 
-# HAND-OFF AND WORST PATHS
-# The hand-off SDCs are resolved from the segment's finished sign-off.
+# HAND-OFF, SUPPLY PHASES AND WORST PATHS
+# The hand-off SDCs are resolved from the segment's finished sign-off, and the
+# phase sweep takes its activity and layer table.
+step segment-eco-signoff signed_off build/signoff_logs/dsp_segment_eco.log signoff run signoff/dsp_segment_eco.toml -j 4 --record --out build/signoff/dsp_segment_eco &
+step supply-phase-sweep python3 scripts/supply_phase_sweep.py --odb $SEGMENT_RESULTS/6_final.odb --out build/supply_phase_sweep --jobs 4 --check-committed &
 step handoff make handoff
-step tile-worst-paths python3 scripts/worst_paths.py --level tile --signoff build/signoff/dsp_tile --out build/worst_paths
-step segment-worst-paths python3 scripts/worst_paths.py --level segment --signoff build/signoff/dsp_segment --out build/worst_paths
+step tile-worst-paths python3 scripts/worst_paths.py --level tile --signoff build/signoff/dsp_tile --out build/worst_paths --section-marks '~^'
+step segment-worst-paths python3 scripts/worst_paths.py --level segment --signoff build/signoff/dsp_segment --out build/worst_paths --section-marks '~^'
+
+wait
 
 # COUNT
 passed=0
