@@ -12,6 +12,14 @@ ECO_SEGMENT_CONFIG ?= $(CURDIR)/flow/dsp_segment/config.mk
 tile-eco: ECO_LIST ?= flow/dsp_tile/eco_rehearsal.txt
 segment-eco: ECO_LIST ?= flow/dsp_segment/eco_rehearsal.txt
 
+# Router passes after the first (metal_eco.tcl). In the tile every pass after
+# the first revisits some 400 markers of the clock nets' spacing rule, 9
+# minutes each, so it stops after the second. In the segment a net whose pin
+# lost its access point is taken up and routed again, and two passes left a
+# Recheck marker on it, so the segment gets five.
+tile-eco: ECO_ROUTE_END_ITERATION ?= 1
+segment-eco: ECO_ROUTE_END_ITERATION ?= 4
+
 # The start is ECO_START, or the level's database built from ECO_BASE_COMMIT
 # in a clone of its own, or else the level's database in this build. The
 # result is the variant ECO_NAME, finished by the flow's report and GDS steps.
@@ -32,7 +40,7 @@ define eco_stage
 	for kind in results logs reports objects; do rm -rf build/$(1)/$$kind/asap7/$(1)/$(ECO_NAME); done; \
 	echo "$(1) ECO $(ECO_NAME): $$start with $(ECO_LIST)"; \
 	ECO_START=$$start ECO_LIST=$(abspath $(ECO_LIST)) ECO_OUT=$(CURDIR)/build/$(1)/results/asap7/$(1)/$(ECO_NAME) \
-	ECO_THREADS=$(ECO_THREADS) \
+	ECO_THREADS=$(ECO_THREADS) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
 		$(ECO_ORFS) DESIGN_CONFIG=$(2) FLOW_VARIANT=$(ECO_NAME) NUM_CORES=$(ECO_THREADS) \
 		run RUN_SCRIPT=$(ECO_FLOW)/metal_eco.tcl RUN_LOG_NAME_STEM=5_3_metal_eco; \
 	$(ECO_ORFS) DESIGN_CONFIG=$(2) FLOW_VARIANT=$(ECO_NAME) NUM_CORES=$(ECO_THREADS) do-6_report do-gds; \
