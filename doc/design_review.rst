@@ -9,9 +9,10 @@ design's own hazards) and reported only faults that they could show. R1 to
 R14 come from the first review, S1 to S5 from a second review of the plan,
 O1 to O6 from a review of the reduced outline (1.992 um channels, a
 24.768 um strip), the clock tree and hold repair changes of release 1.1,
-F1 to F4 from a reading of the records of release 1.1, and P1 to P4 from a
+F1 to F4 from a reading of the records of release 1.1, P1 to P4 from a
 review of the power changes of release 1.2 (the tile's clock tree and
-insertion share, the slice's pass chain and addend).
+insertion share, the slice's pass chain and addend), and G1 to G4 from a
+reading of the records of release 1.2.1.
 
 Every fix is part of :doc:`specification` or :doc:`interface`. A finding is
 open until the run that covers it has passed. Testbench runs are named by
@@ -231,11 +232,14 @@ their ``+test`` argument. A cover that does not exist yet is marked planned.
        line up with every segment of a column. Each segment sees another
        phase of the array, and the analysed phase is the best one for VSS.
      - high
-     - None in this release. The drop is analysed at the stated alignment
-       only, and the integration notes ask a chip with other bump positions
-       to repeat the analysis with its own feed points.
-     - none
-     - open
+     - Release 1.3: the drop is swept over every phase of the array in x and
+       y, both rails moved together. On release 1.2.1 the worst phase read
+       VDD 2.26% and VSS 2.14% in sign-off's ``ir`` item, most of it in M8
+       west of a bump column 40 um from the SRAMs. The M9 pairs now stand at
+       5.12 um, and sign-off's sources are the worst phase of each rail.
+     - ``scripts/supply_phase_sweep.py --check-committed`` and sign-off's
+       ``ir`` in the clean run of release 1.3
+     - closed: VDD 1.76% and VSS 1.67% at the worst phases in sign-off's ``ir`` (make signoff of ``681e192``)
    * - O3
      - A ninth of the 76.992 um tile pitch (8.555 um) is off the M6 track
        grid, so the M6 pairs would drift out of the channels and leave some
@@ -358,3 +362,49 @@ their ``+test`` argument. A cover that does not exist yet is marked planned.
      - flat timing of the clean run of release 1.2
      - closed: register offsets 18.4, 13.7 and 15.5 ps at SS, TT and FF,
        122 delay cells (make signoff of ``1753beb``)
+   * - G1
+     - The README names releases by tags, but a clone of the repository holds
+       no tags, so a release could not be found from a clone.
+     - low
+     - Each release is named by commit in ``doc/releases.csv`` (commit, run
+       record, what changed). ``make release-tags`` makes the tags from it and
+       fails on a commit that the history does not hold.
+     - ``tests/test_release_tags.py`` (a throw-away repository, an unknown
+       commit), and a run on a fresh clone
+     - closed: 5 tags made on a fresh clone, the second run kept them; the
+       test fails on an unknown commit
+   * - G2
+     - The tile's clock skew rose from 47.9 to 60.7 ps at SS and its cascade
+       window from 5.6 to 11.5 ps when the port cells moved, with the cause
+       not traced.
+     - medium
+     - Traced at SS on both routed tiles (:doc:`tile_budgets`, section
+       "Clock tree"): the port buffers drew slice 0's control and result gates to
+       the west edge, behind a slower leaf, and the builder regrouped slice
+       1's ``m2_data`` gate without its delay buffer. The capture flops' leaves
+       lost the control registers that shared them. Three fixes in the trim
+       and the balancing each cost 5 to 6 ps of setup at SS and none moved the
+       window, so none was taken.
+     - the project's clock report on the routed tile of the clean run of
+       release 1.3
+     - closed: traced; skew 54.1 ps and window 7.5 ps at SS on the routed tile (make signoff of ``681e192``)
+   * - G3
+     - Generated records, the worst-path tables among them, wrote the
+       installation's absolute path of the platform's Liberty.
+     - low
+     - ``scripts/worst_paths.py`` and ``scripts/pin_table.py`` name every file
+       from ``$FLOW_HOME``, the build folder or the checkout, and fail on a
+       path elsewhere.
+     - ``tests/test_record_paths.py``; the worst-path tables of the clean run
+       of release 1.3
+     - closed: no absolute path in the worst-path tables of ``681e192``
+   * - G4
+     - ``scripts/cell_classes.py`` counted ``scan_in_buffer_*`` and
+       ``scan_out_buffer_*`` as other logic.
+     - low
+     - They count as port buffers, and the spare cells as a class of their
+       own, in the power tables, the floorplan check and the VT mix, which now
+       share the class rules.
+     - ``tests/test_cell_classes.py`` (fails on the old rules); the power
+       table of release 1.3
+     - closed: port buffers and spare cells in their own rows of the power tables of ``681e192``

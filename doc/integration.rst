@@ -314,34 +314,48 @@ of these margins.
 Supply and bumps
 ----------------
 
-The supply pins are the M9 straps of the segment's M8 and M9 mesh, 12 for
-each rail, 1.6 um wide and 10.24 um apart. The static IR analysis assumes:
+The supply pins are the M9 straps of the segment's M8 and M9 mesh, 24 for
+each rail, 1.6 um wide and 5.12 um apart (a VDD and a VSS strap in every
+pair). The static IR analysis assumes:
 
-- package bumps on M9 on a 50 um pitch for each rail, VDD at
-  (25 + 50 i, 25 + 50 j) um and VSS at (50 i, 50 j) um from the segment's
-  south-west corner, each with a 16 um pad,
+- package bumps on M9 on a 50 um pitch for each rail, with the VDD array
+  offset by 25 um in x and y from the VSS array, each bump with a 16 um pad,
+- any phase of that array against the segment, in x and in y,
 - that each pad feeds every M9 strap of its rail beneath it over the pad's
-  whole length (feed points every 2 um along the strap),
+  whole length (feed points every 2 um along the strap), and a pad that
+  overhangs the die's edge feeds the straps under the part on the die,
 - 3 mW for each buffer SRAM.
 
-On the 124.768 x 615.936 um outline this gives 24 VDD bumps (two columns of
-12) and 39 VSS bumps (three columns of 13).
+The segment's height is not a multiple of 50 um, so each segment of a column
+sits 15.936 um further along the array than the one below, and every phase
+in y occurs. The column's place across the chip sets the phase in x.
+``scripts/supply_phase_sweep.py`` sweeps both and refines around the worst of
+each rail. The worst phase of each rail is the supply source of sign-off's
+analysis, written by ``flow/dsp_segment/power_sources.tcl``:
 
-The feed points are written by ``flow/dsp_segment/power_sources.tcl`` into
-the sign-off configuration. The static drop is shared as 2% for the segment
-and 1% for each tile, 3% per rail in all, and the chip's own drop to the
-bumps is not included.
+.. list-table:: Worst bump phase (VSS bump from the south-west corner)
+   :header-rows: 1
 
-The segment's height is not a multiple of 50 um, so a bump array of that pitch
-cannot line up with every segment of a column the way it lines up with the
-analysed one. A chip whose bumps sit otherwise, or more sparsely, must repeat
-the analysis with its own feed points. With the assumed bumps, VDD drops
-1.73% at the supply pins of ``u_ram[7]`` on the west edge, within the
-segment's 2% share, and VSS 0.79%. The SRAMs' current crosses the strip on
-M8, whose pairs stand at a 5.12 um pitch for that reason, with every other
-pair cut over the clock trunk. The segment draws 144.7 mW at TT on the
-workload of the testbench, 24 mW of it the SRAM estimate (run record
-"Segment power recovery").
+   * - Rail
+     - Phase x, y (um)
+     - Drop
+     - At
+   * - VDD
+     - 19.26, 0 (VDD bumps at 44.26 + 50 i, 25 + 50 j)
+     - 1.76%
+     - supply pin of ``u_ram[7]`` on the west edge
+   * - VSS
+     - 42.02, 39.84 (VSS bumps at 42.02 + 50 i, 39.84 + 50 j)
+     - 1.67%
+     - supply pin of ``u_ram[0]`` on the west edge
+
+The worst comes when the nearest bump column of a rail stands about 40 um
+east of the SRAMs, whose current crosses the strip on M8. The static drop is
+shared as 2% for the segment and 1% for each tile, 3% per rail in all, and
+the chip's own drop to the bumps is not included. A chip whose bumps sit
+otherwise, or more sparsely, must repeat the sweep with its own array. The
+segment draws 144.9 mW at TT on the workload of the testbench, 24 mW of it
+the SRAM estimate (run record "Release 1.3").
 
 Resets
 ------
@@ -569,9 +583,9 @@ These figures rest on estimates or stand in ``signoff/pending``:
   release 1.2.1, the largest output pin capacitance 0.72 fF). In release
   1.2, whose output buffers stood up to 58 um from their pins, seven late
   ``fab_result`` arcs at SS were up to 18.7 ps easier than flat.
-- The static drop is 1.73% on VDD and 0.79% on VSS, on a bump plan that is
-  an assumption of these notes, not the chip's, and at one alignment of the
-  bump array only.
+- The static drop is 1.76% on VDD and 1.67% on VSS at the worst
+  phase of each rail, on a bump plan that is an assumption of these notes,
+  not the chip's.
 - Sign-off's macro-overlap item compares bounding boxes, so each row driver
   in its tile's notch reads as an overlap. It stands in ``signoff/pending``
   as a 'tool:' row, and ``scripts/check_floorplan.py`` stands in for it.

@@ -497,7 +497,8 @@ Power
 
 The segment has M1 and M2 rails in the strip and channels, M5 straps over
 the SRAMs to reach their M4 pins, M7 straps stitched to the tiles' M6 pins,
-and an M8 and M9 mesh. The M9 straps are the supply pins.
+and an M8 and M9 mesh, whose pairs stand at 5.12 um on both layers. The M9
+straps are the supply pins.
 
 Supply enters from package bumps on M9, with each rail on a 50 um pitch and
 a 16 um pad, the VDD array offset by 25 um in x and y from the VSS array.
@@ -908,6 +909,15 @@ that it cannot read.
        routed segment at every tile's pins
    * - ``flow/dsp_tile/check_port_cells.tcl``
      - every port cell of the routed tile within 10 um of its pin
+   * - ``flow/common/check_spares.tcl``
+     - every spare group of each level complete, fixed, tied and unused, and
+       every control register within 20 um of a complete group
+   * - ``scripts/supply_phase_sweep.py``
+     - static drop of each rail over every phase of the bump array, and that
+       sign-off's sources are the worst phase within 0.05 points
+   * - ``make eco-refusals``
+     - the metal-only change stage refuses a list that names a spare in use
+       or a cell that is not a spare
 
 RTL freeze
 ----------

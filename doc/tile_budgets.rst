@@ -200,8 +200,10 @@ After the tree, while the latest register is more than 10 ps later than
 every register outside the fan-out of the delay buffer nearest to it, that
 buffer is taken out (``clock_trim.tcl``). In release 1.2.1 this removed one
 buffer, which had put six control flops 23.8 ps after every other register
-(runs/release_1_2_1.rst). The figures below are
-from the routed tile of release 1.2.1 with its extracted parasitics, one
+(runs/release_1_2_1.rst), and in release 1.3 again one (``delaybuf_16_clk``
+of slice 0, six registers 18.4 ps after the rest at the tree step). The figures below are
+from the routed tile of release 1.3 (runs/release_1_3.rst), spare cells
+included, with its extracted parasitics, one
 corner per session, with the clock pin driven by the segment's BUFx24 tap.
 Each register's arrival is the midpoint of its early and late arrival, as
 sign-off measures it, and the lockup latches are left out.
@@ -215,23 +217,24 @@ sign-off measures it, and the lockup latches are left out.
      - Skew (ps)
      - Cascade flop window (ps)
    * - SS
-     - 260.3
-     - 232.0
-     - 60.7
-     - 11.5
+     - 264.0
+     - 234.2
+     - 54.1
+     - 7.5
    * - TT
-     - 193.3
-     - 171.9
-     - 45.4
-     - 8.6
+     - 195.0
+     - 173.5
+     - 39.9
+     - 5.5
    * - FF
-     - 155.4
-     - 137.8
-     - 36.9
-     - 6.9
+     - 155.8
+     - 139.0
+     - 31.9
+     - 4.5
 
 In release 1.2 the same tree settings gave 254.7, 228.3, 47.9 and 5.6 ps at
-SS. The rise in release 1.2.1 follows from the port buffers at their pins,
+SS, and in release 1.2.1 260.3, 232.0, 60.7 and 11.5 ps. The rise in
+release 1.2.1 follows from the port buffers at their pins,
 which drew the registers on the west-edge nets (``cfg_mode`` and
 ``fab_result``) to the west edge. We traced every register's clock path at SS
 on both routed tiles:
@@ -263,6 +266,8 @@ Each cost 5 to 6 ps of setup slack at SS, so none was taken, and the
 cascade window did not change in any of them, since neither the trim nor
 the port cells reach the capture flops' leaves. A clock buffer of their own
 for each of the two cascade rows ahead of the tree would let the builder
-balance them apart; it was not tried. The latest arrival at SS stays 9.7 ps
-under the 270 ps that the segment's clock budget gives the tile. Most of the insertion is the two-level
+balance them apart; it was not tried. In release 1.3 the
+placement changed again with the spare cells, and skew and window fell back
+to 54.1 and 7.5 ps. The latest arrival at SS stays 6.0 ps under the 270 ps
+that the segment's clock budget gives the tile. Most of the insertion is the two-level
 structure, a tree to the 50 clock gates followed by a tree below each gate.

@@ -327,3 +327,26 @@ figure.
      - 144.9 mW segment, 10.50 mW tile; 4,186.8 um2 segment cells, VDD
        drop 1.73%; every project script passes; tile SIGNOFF PASS, segment
        SIGNOFF OPEN on the macro-overlap row alone
+   * - :doc:`release_1_3` trial with spares and the denser M9 (k-means centres)
+     - both
+     - sign-off of a developer's build
+     - +11.0 (segment), +13.2 (tile)
+     - 0
+     - +5.1 (segment), +6.8 (tile)
+     - 0
+     - none beyond a stock block's
+     - 144.1 mW segment, 10.41 mW tile, 58.4% tile utilization; VDD 1.76%,
+       VSS 1.67% at the worst phases; a clock gate 22.0 um (tile) and
+       25.7 um (segment) from its nearest spare group
+   * - :doc:`release_1_3` clean run of ``681e192`` (release 1.3)
+     - both
+     - ``make signoff`` from a clean checkout, to GDS and sign-off
+     - +8.2 (segment), +7.8 (flat, SS), +18.5 (tile)
+     - 0
+     - +1.2 (segment), +1.2 (flat, FF), +6.4 (tile)
+     - 0
+     - none beyond a stock block's
+     - 144.9 mW segment, 10.50 mW tile, 58.7% tile utilization; VDD 1.76%,
+       VSS 1.67% at the worst phases; spares 0.99% of each level; both
+       rehearsals pass ``frozen``; tile SIGNOFF PASS, segment SIGNOFF OPEN
+       on the macro-overlap row alone

@@ -10,38 +10,36 @@ request/acknowledge register port on the fabric clock. The fabric stacks the
 segment up every DSP column, and the cascade runs from one abutted segment
 to the next.
 
-![Routed segment](runs/release_1_2_1.png)
+![Routed segment](runs/release_1_3.png)
 
 The routed segment (124.8 x 615.9 um, tiles to the east of the strip,
-buffer SRAMs on the west edge), run record `runs/release_1_2_1.rst`.
+buffer SRAMs on the west edge), run record `runs/release_1_3.rst`.
 
-**Status.** Release 1.2.1 recovers power: the segment draws 144.9 mW at TT
-on the workload run, from 164.4 mW in release 1.1 (target 148 mW), and
-each tile 10.50 mW, from 12.94 mW. The tile's clock tree no longer uses
-BUFx24 everywhere, each slice's cascade pass chain loads only in pass mode,
-and every other M8 pair is cut over the segment's clock trunk
-(runs/power_recovery.rst, budget in the specification, section "Power
-budget"). Release 1.2.1 adds to release 1.2 the tile's port cells beside
-their pins, which brings the tile views within 10 ps of flat timing, and a
-trim of the clock tree's latency balancing (runs/release_1_2_1.rst).
-`make signoff` from a clean checkout of commit `5caf7a9` gave the tile
+**Status.** Release 1.3 holds the static drop at every phase of the bump
+array and adds spare cells to both levels for changes after tape-out that
+need metal and via masks only. The M9 supply pairs now stand at 5.12 um,
+and sign-off's supply sources are the worst phase of each rail, found by
+`scripts/supply_phase_sweep.py`. Each level carries about 1% of its
+standard-cell area in fixed groups of spare gates, buffers, a flop and tie
+cells, within 20 um of every control register, and a scripted metal-only
+change stage (`make tile-eco`, `make segment-eco`) was rehearsed on both
+levels and signed off with sign-off's `frozen` item. `make signoff` from a clean checkout of the release commit gave the tile
 SIGNOFF PASS and the segment SIGNOFF OPEN on the macro-overlap 'tool:' row
-alone: setup +12.9 ps at SS, hold +7.2 ps at FF, static drop 1.73% on
-VDD and 0.79% on VSS, DRC and LVS clean. Every project script passed
-(signoff: 24 passed, 1 failed, the failed step being the segment's sign-off, which the
-driver counts as passed only at SIGNOFF PASS). The segment is not signed
-off while the 'tool:' row stands.
+alone: segment power 144.9 mW at TT, setup +8.2 ps at SS, hold +1.2 ps at
+FF, static drop 1.76% on VDD and 1.67% on VSS at the worst phase of each
+rail, DRC and LVS clean. The tile's rehearsal signed off (SIGNOFF PASS) and
+the segment's was OPEN on the same 'tool:' row alone, both with `frozen`
+passing. The segment's sign-off was killed for memory in the run and was run
+again alone in the same checkout, with the steps that read it; the run
+record lists every step. The segment is not signed off while the 'tool:'
+row stands, and its setup and hold margins fell from +12.9 and +7.2 ps in
+release 1.2.1.
 
-The release to take is 1.2.1 (tag `v1.2.1`, commit `5caf7a9`,
-runs/release_1_2_1.rst), the commit that the clean run built.
-`signoff run --release` on its databases gives SIGNOFF PASS on the tile
-(28 passed) and fails the segment on the macro-overlap item alone (29
-passed). The commits after it add the run record and documents; they
-change no flow input. Release 1.2 (`1753beb`, tag `v1.2`) met the power
-target but not the tile views against flat timing (18.7 ps at SS).
-Release 1.1 (`32ef4dc`, tag `v1.1`, runs/release_1_1.rst) stays buildable
-from its commit, as do release 1.0.1 (`5ac6c28`, tag `v1.0.1`) and 1.0
-(`74d9c57`). The RTL is frozen at commit `8f172a0`, which moved it from
+The release to take is 1.3 (commit `681e192`, runs/release_1_3.rst).
+Every release is named by commit in `doc/releases.csv`, and `make
+release-tags` makes the tags, which a clone does not hold. Release 1.2.1
+(`5caf7a9`, runs/release_1_2_1.rst) and the earlier ones stay buildable from
+their commits. The RTL is frozen at commit `8f172a0`, which moved it from
 `67ff322` for the slice's power change. A formal check proves every output
 unchanged with `scan_en` low, with the arithmetic blocks cut to equal free
 values (`tests/formal`). Figures below name their run records.
@@ -50,22 +48,24 @@ values (`tests/formal`). Figures below name their run records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, tile | 1,111 ps | sign-off: +19.5 ps setup (worst corner, FF; +23.7 ps at SS), +6.2 ps hold at FF | runs/release_1_2_1.rst (clean run at 5caf7a9) |
-| Main clock at SS, segment | 1,111 ps | sign-off: +12.9 ps setup, +7.2 ps hold (both modes, SS to FF); flat timing: +12.9 ps setup at SS, +6.2 ps hold at FF | runs/release_1_2_1.rst (clean run at 5caf7a9) |
-| Power at TT on the workload | segment at most 148 mW (10% below release 1.1) | segment 144.9 mW (164.4 mW in release 1.1); tile 10.50 mW (12.94 mW) | runs/release_1_2_1.rst (clean run at 5caf7a9) |
+| Main clock at SS, tile | 1,111 ps | sign-off: +18.5 ps setup (worst corner, FF; +28.4 ps at SS), +6.4 ps hold at FF | runs/release_1_3.rst (clean run of the release commit) |
+| Main clock at SS, segment | 1,111 ps | sign-off: +8.2 ps setup, +1.2 ps hold (both modes, SS to FF); flat timing: +7.8 ps setup at SS, +1.2 ps hold at FF | runs/release_1_3.rst (clean run of the release commit) |
+| Power at TT on the workload | segment at most 148 mW (10% below release 1.1) | segment 144.9 mW (164.4 mW in release 1.1); tile 10.50 mW (12.94 mW) | runs/release_1_3.rst (clean run of the release commit) |
 | FMA latency, operand registers to result port | at most 8 cycles | 7 cycles | doc/interface.rst, testbench |
 | Throughput | 16 FMA per cycle | 16.0 per cycle (`FIGURE fma_per_cycle`) | testbench run `workload` |
-| Tile utilization (core less notch) | 58% | 58.2% | runs/release_1_2_1.rst (clean run at 5caf7a9) |
-| SLVT share | at most 28% | 13.2% of the whole macro (253,649 cells); tile 14.8% | runs/release_1_2_1.rst (clean run at 5caf7a9) |
+| Tile utilization (core less notch) | 58% | 58.7%, spare cells included | runs/release_1_3.rst (clean run of the release commit) |
+| SLVT share | at most 28% | 13.1% of the whole macro (256,556 cells); tile 14.6% | runs/release_1_3.rst (clean run of the release commit) |
+| Spare cells | about 1% of each level's cell area, every control register within 20 um of a group | tile 18 groups, 37.5 um2 (0.99%), farthest register 13.8 um; segment 20 groups, 41.7 um2 (0.99%), 17.1 um | runs/release_1_3.rst (clean run of the release commit) |
 | Tile outline | about 4:3 | 100 x 75 um | runs/tile_outline.rst |
 | Segment outline | about 5:1, at most 82,130 um2 | 124.768 x 615.936 um (4.94), 76,849 um2 | runs/area_recovery.rst |
 | Channel between tiles | at most 10 um | 1.992 um (south margin 1.152 um, north 0.840 um) | runs/area_recovery.rst |
-| Clock insertion at SS | at most 600 ps | 555.3 ps, flat timing of the routed segment (tile pins 299.0 ps against the 320 ps share, tiles 256.3 ps against 270) | runs/release_1_2_1.rst (clean run at 5caf7a9) |
-| Clock skew | within 100 ps | 66.9 ps at SS (clk, flat timing), 33.2 ps (fabric_clk); segment registers within 19.5 / 17.7 / 17.8 ps (SS, TT, FF) of the tiles' mean arrival | runs/release_1_2_1.rst (clean run at 5caf7a9) |
-| Cascade flops | within 30 ps at every corner | flat timing of the segment 17.6 / 14.1 / 12.1 ps (SS, TT, FF); tile 11.5 / 8.6 / 6.9 ps | runs/release_1_2_1.rst (clean run at 5caf7a9) |
-| Static IR drop | at most 3% (1% tile, 2% segment) | tile 0.26%; segment VDD 1.73%, VSS 0.79% | runs/release_1_2_1.rst (clean run at 5caf7a9) |
-| Liberty against flat timing | within 10 ps | segment models: every compared arc within 10 ps at SS, TT and FF; tile views: no arc more than 4.3 ps easier than flat at SS, TT and FF | runs/release_1_2_1.rst (clean run at 5caf7a9) |
-| Two-instance stack | setup and hold met at SS and FF | cascade setup +552.0 ps (SS), hold +114.5 ps (FF), on the segment's views; clock pins on the west edge, cascade pins on their partners | runs/release_1_2_1.rst (clean run at 5caf7a9) |
+| Clock insertion at SS | at most 600 ps | 567.1 ps, flat timing of the routed segment (tile pins 307.1 ps against the 320 ps share, tiles 260.0 ps against 270) | runs/release_1_3.rst (clean run of the release commit) |
+| Clock skew | within 100 ps | 59.5 ps at SS (clk, flat timing), 34.5 ps (fabric_clk); segment registers within 15.5 / 13.4 / 14.2 ps (SS, TT, FF) of the tiles' mean arrival | runs/release_1_3.rst (clean run of the release commit) |
+| Cascade flops | within 30 ps at every corner | flat timing of the segment 12.9 / 10.4 / 9.3 ps (SS, TT, FF); tile 7.5 / 5.5 / 4.5 ps | runs/release_1_3.rst (clean run of the release commit) |
+| Static IR drop | at most 3% (1% tile, 2% segment), at every bump phase | tile 0.28%; segment VDD 1.76%, VSS 1.67%, each at its worst phase | runs/release_1_3.rst (clean run of the release commit) |
+| Liberty against flat timing | within 10 ps | segment models and tile views: every compared arc within 10 ps at SS, TT and FF | runs/release_1_3.rst (clean run of the release commit) |
+| Two-instance stack | setup and hold met at SS and FF | cascade setup +547.5 ps (SS), hold +114.8 ps (FF), on the segment's views | runs/release_1_3.rst (clean run of the release commit) |
+| Metal-only change | rehearsed on both levels, signed off with `frozen` | tile SIGNOFF PASS, segment OPEN on the macro-overlap row alone; 0 cells added, removed, resized or moved (90 and 49 nets rerouted) | runs/release_1_3.rst (clean run of the release commit) |
 
 ## Layout of the repository
 
@@ -104,12 +104,13 @@ runs the model tests, the vector check, the testbench, the mutants, the
 coverage, the tile flow through placement, the early sign-off check of the
 placed tile, the floorplan check, and the segment's synthesis with its early
 sign-off check, and ends with a line `ci: N passed, N failed`. It took 19
-minutes on 15 cores in a clean clone of `4ea5983`, beside a sign-off run.
+minutes on 15 cores in a clean clone of `681e192` ("ci: 9 passed, 0
+failed"), beside two sign-off runs.
 
 `make signoff` rebuilds both levels to GDS from a clean checkout, runs
 `signoff run` on the tile and then the segment, then the project's own
 scripts, listed in the specification's verification section, and last
-`make handoff`. It takes hours (2 h 14 min for the clean run at 5caf7a9 in runs/release_1_2_1.rst) and
+`make handoff`. It takes hours (2 h 53 min for the clean run of release 1.3 in runs/release_1_3.rst) and
 runs outside CI. Where the command itself cannot serve the design, the item
 stands in `signoff/pending` with a reason that starts with `tool:`, and a
 project script stands in for it.
@@ -123,6 +124,12 @@ tile-place`, `make handoff` (GDS, LEF, Liberty, netlist, SPEF and one SDC
 for each mode and corner of the final segment in `build/handoff`, with a
 checksum manifest; it needs the segment's sign-off to have run, and compares
 its SDCs with the project's on every port), `make handoff-compare`,
-`make -f flow/dsp_tile/tile.mk tile-views-flat`, and `make -f
+`make -f flow/dsp_tile/tile.mk tile-views-flat`, `make -f
 flow/dsp_tile/tile.mk tile-port-cells` (every port cell of the routed tile
-within 10 um of its pin).
+within 10 um of its pin), `make -f flow/dsp_tile/tile.mk tile-spares` and
+`make segment-spares` (every spare group complete, fixed and unused, and
+within 20 um of every control register), `make tile-eco` and `make
+segment-eco` (a metal-only change on the spares by an ECO list, from the
+database just built or with `ECO_BASE_COMMIT` from a release's commit; see
+the integration notes), `make eco-refusals`, and `make release-tags` (tags
+from `doc/releases.csv`, since a clone holds none).
