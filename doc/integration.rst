@@ -9,11 +9,11 @@ ports and registers are specified in :doc:`interface`, and the derivation of
 its outline in :doc:`specification`, section "Segment outline".
 
 The segment has not signed off: sign-off's macro-overlap item stays open on
-a 'tool:' row, and every other item passes. The views below come from the
-final database (sha256 ``612784cd``) of the clean run at ``5caf7a9``
-(release 1.2.1, run record "Release 1.2.1: tile port cells"), and the items
-that are still open are
-listed at the end of these notes.
+a 'tool:' row, and every other item passes. The release to take is 1.3.1,
+whose views come from the final database (sha256 ``d407c481``) of the clean
+run at ``46a07cb`` (run record "Release 1.3.1: segment hold ECO in
+passes"). Figures below name the release that gave them, and the items that
+are still open are listed at the end of these notes.
 
 Hand-off folder
 ---------------
@@ -483,7 +483,9 @@ A receiving team makes a change as follows:
    ``make tile-eco ECO_BASE_COMMIT=<commit> ECO_LIST=<list> ECO_NAME=<name>``
    (or ``segment-eco``), or start from a database at hand with
    ``ECO_START=<6_final.odb>``. ``doc/releases.csv`` names each release's
-   commit.
+   commit. Built this way from ``681e192``, release 1.3's tile matched its
+   release database byte for byte, and so did the rehearsal's change on it
+   (run record "Release 1.3.1").
 2. The stage writes ``build/<level>/results/asap7/<level>/<name>/6_final.odb``
    and ``6_final.gds``.
 3. Sign it off with the level's ECO configuration,
@@ -497,8 +499,8 @@ A receiving team makes a change as follows:
 4. Frozen's figures (cells added, removed, resized and moved, nets rerouted)
    and the masks that changed go with the change.
 
-``make signoff`` rehearses one change on each level (run record "Release
-1.3"): in each slice of the tile the addend selection's bit 63, which carries
+``make signoff`` rehearses one change on each level (run records "Release
+1.3" and "Release 1.3.1"): in each slice of the tile the addend selection's bit 63, which carries
 the cascade word's sign, to ``m3_addend[63]`` through a spare buffer (slice
 0) and a spare inverter pair (slice 1), and in the segment the register
 file's ``command_addr[7]``, a tile-select decode input, through a spare

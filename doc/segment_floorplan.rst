@@ -336,7 +336,9 @@ nets within 15% of their slew limit at SS go one size up. In the first pass
 a hold cell on a path within 20 ps of a setup miss is taken out where its
 output keeps 18 ps of hold slack without it. Routing the changed nets moves
 neighbouring wires, so the timing is repeated after each pass while any pin
-is left, at most three passes (runs/segment_margins.rst).
+is left, at most three passes (runs/segment_margins.rst). In the clean run
+of release 1.3.1 the passes buffered 43, 11 and 0 pins and took out one
+HB4xp67 of 106.9 ps (runs/release_1_3_1.rst).
 
 The tile views are written into ``build/dsp_tile/views``, one session per
 corner, before the segment is synthesised. CI writes them from the placed

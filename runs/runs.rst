@@ -384,3 +384,14 @@ figure.
      - 55 ECO buffers in two passes, 8 drivers resized, one HB4xp67
        removed; 144.89 mW, 1.76% drop, 4,225.7 um2 cells; segment SIGNOFF
        OPEN on the macro-overlap row alone
+   * - :doc:`release_1_3_1` clean run of ``46a07cb``
+     - both
+     - ``make signoff`` from a clean checkout, to GDS and sign-off
+     - +11.7 (segment), +12.5 (flat, SS), +18.5 (tile)
+     - 0
+     - +8.2 (segment), +6.5 (flat, FF), +6.4 (tile)
+     - 0
+     - none beyond a stock block's
+     - one pass, 31 steps passed, 2 failed (the two OPEN verdicts on the
+       macro-overlap row); 144.9 mW, VDD 1.76%, VSS 1.67%, 4,225.7 um2
+       cells; both rehearsals pass ``frozen``; tile SIGNOFF PASS

@@ -4,39 +4,39 @@ dsp_segment,bench_fma_per_cycle,16
 dsp_segment,bench_slices,16
 dsp_segment,bench_window_end_ns,3198
 dsp_segment,bench_window_start_ns,1198.2
-dsp_segment,cell_area_um2,4224.82
+dsp_segment,cell_area_um2,4225.66
 dsp_segment,core_area_um2,76789.9
 dsp_segment,die_area_um2,76849.1
 dsp_segment,excepted_endpoints,418
 dsp_segment,exceptions,20
 dsp_segment,fma_per_slice_cycle,1
-dsp_segment,hold_slack_ns,0.001178
+dsp_segment,hold_slack_ns,0.008159
 dsp_segment,max_delays_ns,6.666
 dsp_segment,period_ns,1.111
-dsp_segment,power_mw,144.893
-dsp_segment,setup_slack_ns,0.008209
+dsp_segment,power_mw,144.892
+dsp_segment,setup_slack_ns,0.011664
 dsp_segment,synth_cells,18789
 dsp_segment,timed_endpoints,31282
-dsp_segment,wire_length_um,249460
+dsp_segment,wire_length_um,249504
 dsp_segment-eco,bench_cycles,2996
 dsp_segment-eco,bench_fma_per_cycle,16
 dsp_segment-eco,bench_slices,16
 dsp_segment-eco,bench_window_end_ns,3198
 dsp_segment-eco,bench_window_start_ns,1198.2
-dsp_segment-eco,cell_area_um2,4224.82
+dsp_segment-eco,cell_area_um2,4225.66
 dsp_segment-eco,core_area_um2,76789.9
 dsp_segment-eco,die_area_um2,76849.1
 dsp_segment-eco,excepted_endpoints,418
 dsp_segment-eco,exceptions,20
 dsp_segment-eco,fma_per_slice_cycle,1
-dsp_segment-eco,hold_slack_ns,0.00118
+dsp_segment-eco,hold_slack_ns,0.007412
 dsp_segment-eco,max_delays_ns,6.666
 dsp_segment-eco,period_ns,1.111
 dsp_segment-eco,power_mw,144.892
-dsp_segment-eco,setup_slack_ns,0.006799
+dsp_segment-eco,setup_slack_ns,0.011394
 dsp_segment-eco,synth_cells,18789
 dsp_segment-eco,timed_endpoints,31282
-dsp_segment-eco,wire_length_um,249474
+dsp_segment-eco,wire_length_um,249518
 dsp_tile,bench_cycles,2996
 dsp_tile,bench_fma_per_cycle,16
 dsp_tile,bench_slices,16
