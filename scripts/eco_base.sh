@@ -68,6 +68,7 @@ if [ ! -f "$stamp" ] || [ ! -f "$database" ]; then
         make --no-print-directory -f flow/dsp_tile/tile.mk tile-final
         if [ "$level" = dsp_segment ]; then
             make --no-print-directory -f flow/dsp_tile/tile.mk tile-views TILE_STAGE=6_final
+            make --no-print-directory -f flow/dsp_tile/tile.mk tile-clock TILE_STAGE=6_final
             make segment-final TILE_VIEW_STAGE=6_final
         fi
     ) > "$log" 2>&1 || { echo "eco_base: the build of $level failed, see $log" >&2; exit 1; }
