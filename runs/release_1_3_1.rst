@@ -248,8 +248,10 @@ Release runs
 ------------
 
 ``signoff run --release`` on the databases of the clean run, each with its
-own ``--out``: the tile gave SIGNOFF PASS (28 passed). The segment's
-outcome is below.
+own ``--out``: the tile gave SIGNOFF PASS (28 passed). The segment gave
+SIGNOFF FAIL on the macro-overlap item alone (29 passed, the same 8
+overlaps), since ``--release`` admits no pending row, with the clean run's
+figures (setup +11.664 ps, hold +8.159 ps, 144.89 mW).
 
 Tables of this run
 ------------------

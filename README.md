@@ -106,9 +106,9 @@ The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
 runs the model tests, the vector check, the testbench, the mutants, the
 coverage, the tile flow through placement, the early sign-off check of the
 placed tile, the floorplan check, and the segment's synthesis with its early
-sign-off check, and ends with a line `ci: N passed, N failed`. It took 18
-minutes on 15 cores in a clean clone of `9419e18` ("ci: 9 passed, 0
-failed"), beside a trial sign-off and a metal-only change.
+sign-off check, and ends with a line `ci: N passed, N failed`. It took 16
+minutes on 15 cores in a clean clone of `efc29df` ("ci: 9 passed, 0
+failed"), beside the segment's `--release` run and a segment build.
 
 `make signoff` rebuilds both levels to GDS from a clean checkout, runs
 `signoff run` on the tile and then the segment, then the project's own
