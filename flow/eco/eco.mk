@@ -23,6 +23,8 @@ segment-eco: ECO_ROUTE_END_ITERATION ?= 4
 # The start is ECO_START, or the level's database built from ECO_BASE_COMMIT
 # in a clone of its own, or else the level's database in this build. The
 # result is the variant ECO_NAME, finished by the flow's report and GDS steps.
+# A segment built from ECO_BASE_COMMIT takes the tile views of that clone,
+# which size its outline and give its report and GDS the tile it was built on.
 # $(1) level, $(2) its config.mk
 define eco_stage
 	@set -e; \
@@ -32,6 +34,7 @@ define eco_stage
 	if [ -n "$(ECO_BASE_COMMIT)" ]; then \
 		[ -z "$(ECO_START)" ] || { echo "set ECO_START or ECO_BASE_COMMIT, not both"; exit 1; }; \
 		start=$$(bash scripts/eco_base.sh $(1) $(ECO_BASE_COMMIT) $(ECO_BASE_DIR)); \
+		export TILE_VIEWS=$${start%/build/$(1)/*}/build/dsp_tile/views; \
 	else \
 		start=$(abspath $(or $(ECO_START),build/$(1)/results/asap7/$(1)/base/6_final.odb)); \
 	fi; \
