@@ -483,15 +483,18 @@ A receiving team makes a change as follows:
    ``make tile-eco ECO_BASE_COMMIT=<commit> ECO_LIST=<list> ECO_NAME=<name>``
    (or ``segment-eco``), or start from a database at hand with
    ``ECO_START=<6_final.odb>``. ``doc/releases.csv`` names each release's
-   commit. Built this way from ``681e192``, release 1.3's tile matched its
-   release database byte for byte, and so did the rehearsal's change on it
-   (run record "Release 1.3.1").
+   commit. The clone is ``ECO_BASE_DIR/<full hash>``. Built this way from
+   ``681e192``, both levels matched a release database of that commit byte
+   for byte, and so did the tile's rehearsal (run record "Release 1.3.1").
 2. The stage writes ``build/<level>/results/asap7/<level>/<name>/6_final.odb``
    and ``6_final.gds``.
 3. Sign it off with the level's ECO configuration,
    ``signoff run signoff/dsp_tile_eco.toml -D variant=<name>`` (or
-   ``dsp_segment_eco.toml``). Its ``[frozen]`` section compares the result
-   with the start and keeps the base layers, placement, pins and their order,
+   ``dsp_segment_eco.toml``). A change made from a commit also names the
+   start in the clone, ``-D start=<clone>/build/<level>/results/asap7/<level>/base``,
+   and for the segment the clone's tile views,
+   ``-D tile_views=<clone>/build/dsp_tile/views``. Its ``[frozen]`` section
+   compares the result with the start and keeps the base layers, placement, pins and their order,
    outline, ports and clock tree, and the layers above the routed ones.
    ``equiv`` and ``rtl`` compare the changed netlist with the synthesized
    netlist and the RTL, so a functional change also needs the changed RTL and

@@ -235,14 +235,42 @@ branches. ``equiv`` and
 A change from a release commit
 ------------------------------
 
-``make tile-eco ECO_BASE_COMMIT=681e192`` ran in a clone of ``46a07cb`` with
-a build folder of its own. ``scripts/eco_base.sh`` cloned release 1.3's
-commit and built its tile in 2,083 s (placement to the final database, 8
-threads, beside the clean run). The database was release 1.3's, byte for
-byte (sha256 ``cb508ce3``), and the rehearsal's change on it gave the same
-database as both clean runs of release 1.3 and this one (sha256
-``a92f4259``). A segment started the same way from ``681e192`` was not
-finished when this record was written.
+The stage was run from release 1.3's commit on both levels, in a clone of
+``46a07cb`` with a build folder of its own, as a receiving team would run
+it (``make tile-eco ECO_BASE_COMMIT=681e192``, then ``segment-eco``).
+``scripts/eco_base.sh`` cloned ``681e192`` and built its tile in 2,083 s
+(placement to the final database, 8 threads, beside the clean run). The
+database was release 1.3's byte for byte (sha256 ``cb508ce3``), and the
+rehearsal's change on it gave the same database as both clean runs of
+release 1.3 and this one (sha256 ``a92f4259``).
+
+The segment failed twice before it was built:
+
+- Its flow stopped at the clock tree, because ``eco_base.sh`` had not run
+  the tile's clock report, which the segment's tree reads:
+
+  .. code-block:: text
+
+     Error: cts.tcl, 90 .../build/dsp_tile/reports/asap7/dsp_tile/base/clock_6_final_ss.rpt does not exist: run the tile's clock report for stage 6_final
+
+  The script now runs it before the segment's flow, as ``make signoff``
+  does.
+- The change itself then stopped before it began, since the segment's
+  configuration sized the outline from the tile views of the checkout that
+  ran the stage, which held none:
+
+  .. code-block:: text
+
+     flow/dsp_segment/config.mk:60: *** cannot size the segment from .../build/dsp_tile/views/dsp_tile.lef.  Stop.
+
+  A segment built from a commit now takes the tile views of its own clone,
+  which also puts that clone's tile into the changed GDS.
+
+With both fixes the segment of ``681e192`` came out byte for byte the final
+database of release 1.3's second clean run (sha256 ``f40d659e``; the first
+clean run's is ``766010a1``, and all three match up to global routing). The
+rehearsal's list then took up 3 nets, with the ECO pin at +137.3 ps setup
+and +82.9 ps hold, as in release 1.3.
 
 Release runs
 ------------

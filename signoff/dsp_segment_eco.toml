@@ -4,10 +4,12 @@ design = "design.json"
 patience = 4
 
 # The variant and the start are those of make segment-eco (ECO_NAME, and the
-# results folder of ECO_START).
+# results folder of ECO_START). A change made from a release commit takes the
+# tile views of that commit's clone.
 [vars]
 variant = "eco"
 start = "build/dsp_segment/results/asap7/dsp_segment/base"
+tile_views = "build/dsp_tile/views"
 
 [files]
 synth = "$start/1_2_yosys.v"
@@ -34,9 +36,9 @@ model = ["models/row_driver.sv"]
 
 [[macro]]
 name = "dsp_tile"
-lef = "build/dsp_tile/views/dsp_tile.lef"
-gds = "build/dsp_tile/views/dsp_tile.gds"
-lib = { slow = "build/dsp_tile/views/dsp_tile_ss.lib", typical = "build/dsp_tile/views/dsp_tile_tt.lib", fast = "build/dsp_tile/views/dsp_tile_ff.lib" }
+lef = "$tile_views/dsp_tile.lef"
+gds = "$tile_views/dsp_tile.gds"
+lib = { slow = "$tile_views/dsp_tile_ss.lib", typical = "$tile_views/dsp_tile_tt.lib", fast = "$tile_views/dsp_tile_ff.lib" }
 
 [[mode]]
 name = "func"
