@@ -272,6 +272,12 @@ clean run's is ``766010a1``, and all three match up to global routing). The
 rehearsal's list then took up 3 nets, with the ECO pin at +137.3 ps setup
 and +82.9 ps hold, as in release 1.3.
 
+The two fixes, and the ``tile_views`` setting of the segment's ECO
+configuration that names the clone's tile views at sign-off, came after the
+release commit. A segment change started from a commit must therefore use
+the stage and configuration of a later commit than ``46a07cb``. The tile's
+stage is the same in both.
+
 Release runs
 ------------
 
@@ -304,9 +310,12 @@ Not met or not checked
 - The rehearsals change wires of nets that their lists do not touch (90 in
   the tile, 49 in the segment), so a patch reaches more masks than its edits
   need.
-- The segment's database differs in its bytes between clean runs from
-  detailed routing on, with the same ECO decisions and sign-off figures
-  (runs/release_1_3.rst). This release's segment was built once.
+- The segment's database differed in its bytes between the two clean runs
+  of release 1.3 from detailed routing on, with the same ECO decisions and
+  sign-off figures, and a third build of that commit matched the second.
+  The cause was not found. This release's segment was built once.
+- Release 1.3.1's own stage cannot start a segment change from a commit
+  (above); the fixes are on main, in no release.
 - A used spare flop's clock move and the stage's retry on a pin without an
   access point in the tile were not exercised.
 - Earlier weaknesses stand: sign-off counts every tile at one copy's

@@ -35,8 +35,11 @@ levels (about 1% of each level's standard-cell area in fixed groups within
 setup and +1.2 ps hold. Release 1.3.1 changes the segment's hold ECO, which
 now times the tiles' views as sign-off does, repeats its timing after each
 pass and removes a hold cell on a path near a setup miss where hold allows
-it, and runs fewer steps beside the segment's sign-off in `make signoff`. The setup margin is still 1.2 ps under release 1.2.1's
-(+12.9 ps).
+it, and runs fewer steps beside the segment's sign-off in `make signoff`.
+The setup margin is still 1.2 ps under release 1.2.1's (+12.9 ps). A
+metal-only change of the segment started from a release commit needs the
+stage and ECO configuration of main, since release 1.3.1's stopped on two
+faults that were fixed after it (runs/release_1_3_1.rst).
 
 Every release is named by commit in `doc/releases.csv`, and `make
 release-tags` makes the tags, which a clone does not hold. Release 1.3
