@@ -493,7 +493,10 @@ A receiving team makes a change as follows:
    ``dsp_segment_eco.toml``). A change made from a commit also names the
    start in the clone, ``-D start=<clone>/build/<level>/results/asap7/<level>/base``,
    and for the segment the clone's tile views,
-   ``-D tile_views=<clone>/build/dsp_tile/views``. Its ``[frozen]`` section
+   ``-D tile_views=<clone>/build/dsp_tile/views``. That segment sign-off
+   also needs a sign-off run of the clone's tile, or ``levels`` fails and
+   power counts each tile at its Liberty figure (run record "Release
+   1.3.1"); no script makes that run yet. Its ``[frozen]`` section
    compares the result with the start and keeps the base layers, placement, pins and their order,
    outline, ports and clock tree, and the layers above the routed ones.
    ``equiv`` and ``rtl`` compare the changed netlist with the synthesized

@@ -272,6 +272,25 @@ clean run's is ``766010a1``, and all three match up to global routing). The
 rehearsal's list then took up 3 nets, with the ECO pin at +137.3 ps setup
 and +82.9 ps hold, as in release 1.3.
 
+The changed segment was then signed off from the checkout that ran the
+stage, with ``-D start=`` and the clone's tile views:
+
+.. code-block:: text
+
+   PASS  frozen       13 of 13 items passed, 67 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail dsp_tile: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       20 of 21 items passed, 0 s
+           fail power_mw: 60.906, recorded as 144.89 (within 2.9)
+   SIGNOFF FAIL dsp_segment-eco (not signed off): 28 passed; failed: levels, record; open: macros; not applicable: antenna, rebuilt, faults
+
+``frozen``, ``equiv`` and ``rtl`` passed, and setup and hold were met
+(+6.8 ps and +1.1 ps, release 1.3's margins). The two failures have one
+cause: no sign-off run of the clone's tile was at hand, so ``levels`` had
+no tile verdict and power counted each tile at its Liberty figure alone.
+Signing off such a change needs the tile's sign-off of the same commit
+first, and that step is not scripted.
+
 The two fixes, and the ``tile_views`` setting of the segment's ECO
 configuration that names the clone's tile views at sign-off, came after the
 release commit. A segment change started from a commit must therefore use
@@ -315,7 +334,9 @@ Not met or not checked
   sign-off figures, and a third build of that commit matched the second.
   The cause was not found. This release's segment was built once.
 - Release 1.3.1's own stage cannot start a segment change from a commit
-  (above); the fixes are on main, in no release.
+  (above); the fixes are on main, in no release. The sign-off of a segment
+  change made from a commit fails ``levels`` and ``record`` until the tile
+  of that commit has its own sign-off run, which no script makes.
 - A used spare flop's clock move and the stage's retry on a pin without an
   access point in the tile were not exercised.
 - Earlier weaknesses stand: sign-off counts every tile at one copy's

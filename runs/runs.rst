@@ -395,3 +395,15 @@ figure.
      - one pass, 31 steps passed, 2 failed (the two OPEN verdicts on the
        macro-overlap row); 144.9 mW, VDD 1.76%, VSS 1.67%, 4,225.7 um2
        cells; both rehearsals pass ``frozen``; tile SIGNOFF PASS
+   * - :doc:`release_1_3_1` metal-only change from ``681e192`` through
+       ``eco_base.sh``
+     - both
+     - build from the commit, rehearsal, segment sign-off
+     - +6.8 (segment)
+     - 0
+     - +1.2 (segment)
+     - 0
+     - none beyond a stock block's
+     - tile and segment byte for byte release 1.3's databases after two
+       fixes to the stage; segment sign-off FAIL on ``levels`` and
+       ``record`` (no sign-off run of the clone's tile), ``frozen`` pass
