@@ -157,7 +157,7 @@ Mode register
      - 0: every operation restarts, 1: accumulate
    * - 3:2
      - ``addend``
-     - fresh addend: 0 zero, 1 C, 2 or 3 cascade
+     - fresh addend: 0 zero, 1 C, 2 cascade, 3 cascade subtracted (FP)
    * - 4
      - ``pass``
      - cascade output: 0 own result, 1 cascade input passed through
@@ -195,14 +195,23 @@ Integer mode:
   bits. ACC is one 64-bit register per slice, and additions wrap modulo 2^64.
 - F is 0 (``addend`` 0), C[31:0] sign-extended to 64 bits (``addend`` 1), or
   the 64-bit cascade word (``addend`` 2 or 3). A cascade word whose valid bit
-  is 0 counts as 0.
+  is 0 counts as 0. Code 3 adds the cascade word in integer mode too, because
+  a 64-bit negation does not fit the metal-only change that brought code 3
+  in FP mode.
 
 FP mode:
 
 - A, B, C and the cascade word's bits [31:0] are FP values. F is negative
-  zero (``addend`` 0, or a cascade word whose valid bit is 0), C, or the
-  cascade word. A negative zero addend makes the result the correctly rounded
+  zero (``addend`` 0, or a cascade word whose valid bit is 0), C, the cascade
+  word (``addend`` 2), or the cascade word with bit 31 inverted (``addend``
+  3), so that code 3 gives round(A x B - cascade). Only a valid cascade word
+  is inverted: with the valid bit at 0, code 3 adds negative zero, as code 2
+  does. A negative zero addend makes the result the correctly rounded
   product, including the sign of a zero product.
+- The inverted sign is the only difference between codes 2 and 3, so the
+  rules under FP arithmetic apply unchanged. A NaN cascade word still gives
+  the canonical NaN, A x B = +inf minus a cascade word of +inf gives NaN,
+  a valid +0 (0x00000000) is added as -0 and a valid -0 (0x80000000) as +0.
 - The slice has three channel registers CH[0..2]. Channel k of an operation is
   the slice's operation count modulo 3. The count includes every accepted
   operation since the main reset, in every mode, and reads do not advance it.
@@ -253,6 +262,8 @@ result register.
   input, data and valid, delayed so that the word that the slice would add
   in an operation appears at its output in the cycle that the operation's
   result would. The delay runs in every cycle, independent of operations.
+  The passed word is the input word as it arrived, never with the sign
+  inversion of ``addend`` 3.
 
 An operation of slice s in tile t presented in cycle n takes the cascade word
 that a slice below delivered with an operation presented in cycle n - 5 (the
@@ -396,6 +407,11 @@ registers at ``16 (t + 1) + offset``.
      - RO
      - 0x4453_0802
      - [7:0] slices per tile, [15:8] tiles, [31:16] 0x4453
+   * - 0x01
+     - REVISION
+     - RO
+     - 1
+     - metal revision of the design: 0 up to release 1.3.1, 1 from release 1.4
    * - 16 (t+1) + s
      - MODE
      - RW
@@ -561,3 +577,17 @@ The tile is the hardened ``dsp_tile``. Its ports are timed on ``clk``.
      - in, out
      - 4
      - four scan chains, south to north
+
+Changes between releases
+------------------------
+
+Release 1.4 changes the meaning of ``addend`` 3 in FP mode. Up to release
+1.3.1 it was a second name for code 2 and added the cascade word. From 1.4 it
+subtracts a valid cascade word. A configuration that wrote code 3 in FP mode
+on an earlier release gets a different result on 1.4, so software must write
+code 2 where it wants the sum. Integer mode, pass-through, reads, the mode
+register's layout and reset value, latency and throughput are unchanged.
+
+Software tells the releases apart by REVISION (address 0x01). It reads 0 on
+every release up to 1.3.1, where 0x01 was an unlisted address, and 1 from
+release 1.4. ID is the same on both.

@@ -89,3 +89,16 @@ eco-refusals:
 		else echo "pass $$name: $$(grep '^Metal ECO refused:' $$log)"; fi; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# FUNCTIONAL CHANGE SOURCES
+# The cascade subtract of release 1.4 is a set of patches to the frozen
+# design's RTL, model and testbench, applied to a copy in build/subtract.
+SUBTRACT_DIR ?= build/subtract
+
+.PHONY: subtract-sources subtract-bench
+
+subtract-sources:
+	$(PYTHON) scripts/eco_sources.py --change eco/subtract --out $(SUBTRACT_DIR)
+
+subtract-bench: subtract-sources
+	signoff run signoff/dsp_segment_subtract.toml --only lock,design,bench -j $(JOBS) --out build/signoff_only/subtract_bench
