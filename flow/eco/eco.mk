@@ -12,13 +12,13 @@ ECO_SEGMENT_CONFIG ?= $(CURDIR)/flow/dsp_segment/config.mk
 tile-eco: ECO_LIST ?= flow/dsp_tile/eco_rehearsal.txt
 segment-eco: ECO_LIST ?= flow/dsp_segment/eco_rehearsal.txt
 
-# Router passes after the first (metal_eco.tcl). In the tile every pass after
-# the first revisits some 400 markers of the clock nets' spacing rule, 9
-# minutes each, so it stops after the second. In the segment a net whose pin
-# lost its access point is taken up and routed again, and two passes left a
-# Recheck marker on it, so the segment gets five.
-tile-eco: ECO_ROUTE_END_ITERATION ?= 1
-segment-eco: ECO_ROUTE_END_ITERATION ?= 4
+# Router passes after the first, and the routing layers of the touched nets.
+# Every other net is held as fixed metal (route_held.py), so the passes work
+# on the touched nets' own markers alone.
+ECO_ROUTE_END_ITERATION ?= 4
+ECO_BOTTOM_LAYER ?= M2
+tile-eco: ECO_TOP_LAYER ?= M4
+segment-eco: ECO_TOP_LAYER ?= M4
 
 # The start is ECO_START, or the level's database built from ECO_BASE_COMMIT
 # in a clone of its own, or else the level's database in this build. The
@@ -44,6 +44,7 @@ define eco_stage
 	echo "$(1) ECO $(ECO_NAME): $$start with $(ECO_LIST)"; \
 	ECO_START=$$start ECO_LIST=$(abspath $(ECO_LIST)) ECO_OUT=$(CURDIR)/build/$(1)/results/asap7/$(1)/$(ECO_NAME) \
 	ECO_THREADS=$(ECO_THREADS) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
+	ECO_BOTTOM_LAYER=$(ECO_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
 		$(ECO_ORFS) DESIGN_CONFIG=$(2) FLOW_VARIANT=$(ECO_NAME) NUM_CORES=$(ECO_THREADS) \
 		run RUN_SCRIPT=$(ECO_FLOW)/metal_eco.tcl RUN_LOG_NAME_STEM=5_3_metal_eco; \
 	$(ECO_ORFS) DESIGN_CONFIG=$(2) FLOW_VARIANT=$(ECO_NAME) NUM_CORES=$(ECO_THREADS) do-6_report do-gds; \
@@ -90,15 +91,58 @@ eco-refusals:
 	done; \
 	[ $$failed -eq 0 ]
 
-# FUNCTIONAL CHANGE SOURCES
-# The cascade subtract of release 1.4 is a set of patches to the frozen
-# design's RTL, model and testbench, applied to a copy in build/subtract.
+# CASCADE SUBTRACT, RELEASE 1.4
+# A functional change as metal only, on release 1.3.1's databases. Its RTL,
+# model and testbench are patches in eco/subtract, applied to a copy in
+# build/subtract, and the copy is synthesised for the equivalence check. Each
+# level's change stops unless its start is the released database, by the
+# checksums and tool versions in doc/release_databases.csv.
 SUBTRACT_DIR ?= build/subtract
+SUBTRACT_BASE ?= 1.3.1
+SUBTRACT_TILE_VIEWS ?= $(CURDIR)/build/dsp_tile/views_subtract
+subtract_files = $$($(PYTHON) -c "import json; print(' '.join('$(CURDIR)/' + f for f in json.load(open('$(SUBTRACT_DIR)/$(1).json'))['files'] if not f.endswith('/dsp_tile.sv') or '$(1)' == 'dsp_tile'))")
 
-.PHONY: subtract-sources subtract-bench
+.PHONY: subtract-sources subtract-bench tile-subtract-synth segment-subtract-synth tile-subtract tile-subtract-views \
+	tile-subtract-spares segment-subtract segment-subtract-spares
 
 subtract-sources:
 	$(PYTHON) scripts/eco_sources.py --change eco/subtract --out $(SUBTRACT_DIR)
 
 subtract-bench: subtract-sources
 	signoff run signoff/dsp_segment_subtract.toml --only lock,design,bench -j $(JOBS) --out build/signoff_only/subtract_bench
+
+tile-subtract-synth: subtract-sources
+	$(ECO_ORFS) DESIGN_CONFIG=$(ECO_TILE_CONFIG) FLOW_VARIANT=subtract_synth VERILOG_FILES="$(call subtract_files,dsp_tile)" synth
+
+segment-subtract-synth: subtract-sources
+	$(ECO_ORFS) DESIGN_CONFIG=$(ECO_SEGMENT_CONFIG) FLOW_VARIANT=subtract_synth TILE_VIEWS=$(SUBTRACT_TILE_VIEWS) \
+		VERILOG_FILES="$(call subtract_files,dsp_segment) $(SUBTRACT_TILE_VIEWS)/dsp_tile_blackbox.v $(CURDIR)/rtl/row_driver.sv $(CURDIR)/models/fakeregfile_128x64.sv" synth
+
+tile-subtract: ECO_NAME = subtract
+tile-subtract: ECO_LIST = flow/dsp_tile/eco_subtract.txt
+tile-subtract: ECO_TOP_LAYER = M4
+tile-subtract:
+	$(PYTHON) scripts/release_base.py check --release $(SUBTRACT_BASE) --level dsp_tile --odb build/dsp_tile/results/asap7/dsp_tile/base/6_final.odb
+	$(call eco_stage,dsp_tile,$(ECO_TILE_CONFIG))
+
+tile-subtract-views:
+	$(MAKE) --no-print-directory -f flow/dsp_tile/tile.mk tile-views TILE_STAGE=6_final FLOW_VARIANT=subtract \
+		TILE_RESULTS=build/dsp_tile/results/asap7/dsp_tile/subtract TILE_VIEWS=$(SUBTRACT_TILE_VIEWS)
+
+tile-subtract-spares:
+	SPARE_LEVEL=dsp_tile SPARE_RELEASE=1.4 SPARE_DB=build/dsp_tile/results/asap7/dsp_tile/subtract/6_final.odb PROJECT_ROOT=$(CURDIR) \
+		openroad -no_init -no_splash -exit flow/common/check_spares.tcl
+
+# The segment's change reads the changed tile's views, whose GDS goes into
+# its own.
+segment-subtract: ECO_NAME = subtract
+segment-subtract: ECO_LIST = flow/dsp_segment/eco_subtract.txt
+segment-subtract: ECO_TOP_LAYER = M4
+segment-subtract: export TILE_VIEWS = $(SUBTRACT_TILE_VIEWS)
+segment-subtract:
+	$(PYTHON) scripts/release_base.py check --release $(SUBTRACT_BASE) --level dsp_segment --odb build/dsp_segment/results/asap7/dsp_segment/base/6_final.odb
+	$(call eco_stage,dsp_segment,$(ECO_SEGMENT_CONFIG))
+
+segment-subtract-spares:
+	SPARE_LEVEL=dsp_segment SPARE_RELEASE=1.4 SPARE_DB=build/dsp_segment/results/asap7/dsp_segment/subtract/6_final.odb PROJECT_ROOT=$(CURDIR) \
+		openroad -no_init -no_splash -exit flow/common/check_spares.tcl

@@ -13,6 +13,7 @@ foreach name {ECO_START ECO_LIST} {
     error "metal ECO: set $name"
   }
 }
+set eco_dir [file dirname [file normalize [info script]]]
 set start_db [file normalize $::env(ECO_START)]
 set eco_list [file normalize $::env(ECO_LIST)]
 set start_sdc [file rootname $start_db].sdc
@@ -507,8 +508,6 @@ if {[llength $metal_eco::problems]} {
 puts "Metal ECO: [llength $commands] commands accepted"
 
 # EDITS
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 set eco_pins {}
 set flops {}
 foreach command $commands {
@@ -578,115 +577,8 @@ foreach inst $flops {
   }
 }
 
-# ROUTING
-# The wires of every touched net are taken up, and only those nets get new
-# guides and wires.
-foreach net $metal_eco::touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-set drc_report [file join $::env(REPORTS_DIR) 5_route_metal_eco_drc.rpt]
-file delete $drc_report
-set route_args [list -output_drc $drc_report -verbose 1]
-if {[info exists ::env(OR_SEED)]} {
-  lappend route_args -or_seed $::env(OR_SEED)
-}
-# In a session of its own the router reports about 400 spacing markers on M1
-# and M2 of the routed tile, away from the edited nets, and further passes (9
-# minutes each on 4 threads) do not clear them. It stops after pass
-# ECO_ROUTE_END_ITERATION, only markers on touched nets fail the stage, and
-# sign-off's routing check judges the rest.
-set end_iteration [expr {[info exists ::env(ECO_ROUTE_END_ITERATION)] ? $::env(ECO_ROUTE_END_ITERATION) : 1}]
-lappend route_args -droute_end_iter $end_iteration
-
-# The router can stop in its first pass with DRT-1231, a pin without an access
-# point, on a net that the edits did not touch. The wires of each net so named
-# are taken up too and the router runs again, at most three times. The router
-# names the pin only in the log, which is the run's log under 'make run'.
-set route_log [file join $::env(LOG_DIR) [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "run"}].log]
-if {![file exists $route_log]} {
-  error "metal ECO: the log $route_log does not exist"
-}
-set attempt 0
-set started [clock seconds]
-while {1} {
-  flush stdout
-  set offset [file size $route_log]
-  if {![catch {detailed_route {*}$route_args} message]} {
-    break
-  }
-  flush stdout
-  after 2000
-  set handle [open $route_log]
-  seek $handle $offset
-  set text [read $handle]
-  close $handle
-  set pins [regexp -all -inline -- {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {![llength $pins] || [incr attempt] > 3} {
-    error "metal ECO: detailed routing failed: $message"
-  }
-  foreach {all name} $pins {
-    set split [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      error "metal ECO: no instance for the pin $name that the router named"
-    }
-    set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "metal ECO: the pin $name that the router named is not connected"
-    }
-    puts "Metal ECO: $name has no access point; the wires of [[$iterm getNet] getName] are taken up"
-    metal_eco::mark [$iterm getNet]
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-set route_seconds [expr {[clock seconds] - $started}]
-
-# CHECKS
-# No router marker may name a touched net, every touched net must be routed
-# and free of antenna violations, and every cell must be where it was.
-if {![file exists $drc_report]} {
-  error "metal ECO: the router wrote no report $drc_report"
-}
-set touched_names [lmap net $metal_eco::touched {$net getName}]
-set handle [open $drc_report]
-set markers [regexp -all -inline -line {^\s*srcs:.*$} [read $handle]]
-close $handle
-set own 0
-foreach marker $markers {
-  foreach source [lrange [regexp -all -inline {\S+} $marker] 1 end] {
-    regsub {^net:} $source "" source
-    if {[lsearch -exact $touched_names $source] >= 0} {
-      puts "Metal ECO: marker on a touched net: [string trim $marker]"
-      incr own
-      break
-    }
-  }
-}
-puts "Metal ECO: [llength $markers] router markers, $own of them on touched nets"
-if {$own} {
-  error "metal ECO: detailed routing left $own markers on the touched nets ($drc_report)"
-}
-foreach net $metal_eco::touched {
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    error "metal ECO: [$net getName] has no wires after routing"
-  }
-}
-set antenna 0
-foreach net $metal_eco::touched {
-  if {[$net getWire] ne "NULL"} {
-    incr antenna [check_antennas -net [$net getName]]
-  }
-}
-if {$antenna} {
-  error "metal ECO: $antenna antenna violations on the touched nets"
-}
+# CELLS
+# The edits change connections alone, so every cell must be where it was.
 set changed 0
 foreach inst [$block getInsts] {
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
@@ -702,46 +594,53 @@ if {$changed || [llength [$block getInsts]] != [dict size $placed]} {
   error "metal ECO: cells were added, removed, moved or resized; a metal-only change leaves them as they are"
 }
 
-# WRITE
-file mkdir $out_dir
-write_db [file join $out_dir 6_1_fill.odb]
-file copy -force $start_sdc [file join $out_dir 6_1_fill.sdc]
-puts "Metal ECO: wrote [file join $out_dir 6_1_fill.odb] ([llength $metal_eco::touched] nets routed again in $route_seconds s)"
-
-# SLACK OF THE ECO NETS
-# Extraction changes the wires in this session, so it follows the write.
-set report_file [file join $out_dir metal_eco.rpt]
-set report [open $report_file w]
-puts $report "Metal ECO of $start_db"
-puts $report "List: $eco_list"
-puts $report "Nets routed again: [llength $metal_eco::touched]"
-foreach net [lsort [lmap net $metal_eco::touched {$net getName}]] {
-  puts $report "  $net"
-}
-if {[info exists ::env(RCX_RULES)] && $::env(RCX_RULES) ne ""} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file join $::env(OBJECTS_DIR) metal_eco.spef]
-  write_spef $spef
-  read_spef $spef
-  file delete $spef
-  set slow [lindex $::env(CORNERS) 0]
-  set fast [lindex $::env(CORNERS) end]
-  puts $report [format "%-48s %12s %12s" "ECO pin" "setup ps" "hold ps"]
-  foreach iterm $eco_pins {
-    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    if {$pin eq "NULL"} {
-      error "metal ECO: the timer does not know [metal_eco::pin_name $iterm]"
-    }
-    # A path end lasts only until the next search, so each slack is read at once.
-    set path [lindex [find_timing_paths -through $pin -path_delay max -corner $slow] 0]
-    set setup [expr {$path eq "" ? "unconstrained" : [format %.1f [get_property $path slack]]}]
-    set path [lindex [find_timing_paths -through $pin -path_delay min -corner $fast] 0]
-    set hold [expr {$path eq "" ? "unconstrained" : [format %.1f [get_property $path slack]]}]
-    puts $report [format "%-48s %12s %12s" [metal_eco::pin_name $iterm] $setup $hold]
+# ROUTING
+# The wires of every touched net are taken up. A session of its own then holds
+# every other net as fixed metal, routes the touched nets alone between
+# ECO_BOTTOM_LAYER and ECO_TOP_LAYER, and copies their new wires into this
+# edited database, so that no other net and no layer above the top one
+# changes.
+foreach net $metal_eco::touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
-} else {
-  puts $report "No RCX_RULES: ECO slacks not reported"
 }
-close $report
-puts [exec cat $report_file]
+file mkdir $out_dir $::env(OBJECTS_DIR)
+set edited [file join $::env(OBJECTS_DIR) 5_3_metal_eco_edited.odb]
+set touched_file [file join $::env(OBJECTS_DIR) metal_eco_touched.txt]
+set pins_file [file join $::env(OBJECTS_DIR) metal_eco_pins.txt]
+write_db $edited
+write_def [file rootname $edited].def
+set handle [open $touched_file w]
+foreach net $metal_eco::touched {
+  puts $handle [$net getName]
+}
+close $handle
+set handle [open $pins_file w]
+foreach iterm $eco_pins {
+  puts $handle "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+close $handle
+
+set drc_report [file join $::env(REPORTS_DIR) 5_route_metal_eco_drc.rpt]
+file delete $drc_report [file join $out_dir 6_1_fill.odb]
+set ::env(ECO_EDITED) $edited
+set ::env(ECO_EDITED_DEF) [file rootname $edited].def
+set ::env(ECO_TOUCHED) $touched_file
+set ::env(ECO_PINS) $pins_file
+set ::env(ECO_ROUTED) [file join $out_dir 6_1_fill.odb]
+set ::env(ECO_DRC_REPORT) $drc_report
+set ::env(ECO_START_SDC) $start_sdc
+set ::env(ECO_LIST_FILE) $eco_list
+set ::env(ECO_START_DB) $start_db
+foreach {name default} {ECO_BOTTOM_LAYER M2 ECO_TOP_LAYER M4 ECO_ROUTE_END_ITERATION 4} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    set ::env($name) $default
+  }
+}
+set ::env(ECO_THREADS) $threads
+set started [clock seconds]
+exec openroad -python -no_splash -exit [file join $eco_dir route_held.py] >@ stdout 2>@ stderr
+puts "Metal ECO: [llength $metal_eco::touched] nets routed on $::env(ECO_BOTTOM_LAYER) to $::env(ECO_TOP_LAYER) in [expr {[clock seconds] - $started}] s"
+exec openroad -no_init -no_splash -exit [file join $eco_dir metal_eco_check.tcl] >@ stdout 2>@ stderr
