@@ -16,7 +16,8 @@ MACRO_MODELS = [os.path.join(ROOT, "models", "fakeregfile_128x64.sv"), os.path.j
 def main():
     parser = argparse.ArgumentParser(description="Four-state reset simulation of dsp_segment in Icarus Verilog.")
     parser.add_argument("--netlist", action="append", default=[],
-                        help="gate-level netlist, the segment's first and then the tile's; RTL from design.json without it")
+                        help="gate-level netlist, the segment's first and then the tile's; RTL from --design without it")
+    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"), help="design file that names the RTL")
     parser.add_argument("--work", required=True)
     parser.add_argument("--cycles", type=int, default=200, help="clk cycles checked after the reset")
     parser.add_argument("--main-reset-edges", type=int, default=4)
@@ -35,7 +36,7 @@ def main():
         sources = [cells] + netlists
         view = "netlist"
     else:
-        with open(os.path.join(ROOT, "design.json")) as handle:
+        with open(arguments.design) as handle:
             rtl = [os.path.join(ROOT, path) for path in json.load(handle)["files"]]
         sources = [gate_netlist.aliases(rtl, arguments.work)] + rtl
         view = "RTL"

@@ -59,11 +59,12 @@ def resolved_from(path):
 # judged, with the sign-off's SPEF of each corner. The sign-off report names
 # the database, libraries and SDCs that it read, and each must be the file
 # that the sessions here read.
-def release(build, stage):
+def release(build, stage, variant="base", signoff_name=DESIGN, tile_views=None):
     build = os.path.abspath(build)
-    results = os.path.join(build, DESIGN, "results", "asap7", DESIGN, "base")
+    results = os.path.join(build, DESIGN, "results", "asap7", DESIGN, variant)
     database = require(os.path.join(results, f"{stage}.odb"), "routed database")
-    signoff = os.path.join(build, "signoff", DESIGN)
+    signoff = os.path.join(build, "signoff", signoff_name)
+    tile_views = tile_views or os.path.join(build, "dsp_tile", "views")
     report = require(os.path.join(signoff, "report.json"), "sign-off report of the segment (run its sign-off first)")
     with open(report) as handle:
         inputs = json.load(handle).get("inputs", {})
@@ -81,7 +82,7 @@ def release(build, stage):
     for corner in CORNERS:
         corners[corner] = {
             "spef": require(os.path.join(signoff, "parasitics", f"{corner.upper()}.spef"), f"sign-off SPEF at {corner}"),
-            "tile": require(os.path.join(build, "dsp_tile", "views", f"dsp_tile_{corner}.lib"), f"tile view at {corner}"),
+            "tile": require(os.path.join(tile_views, f"dsp_tile_{corner}.lib"), f"tile view at {corner}"),
         }
     return {"database": database, "digest": digest, "corners": corners}
 
@@ -141,7 +142,7 @@ def run_all(jobs, calls):
 
 
 def write(args):
-    released = release(args.build, args.stage)
+    released = release(args.build, args.stage, args.variant, args.signoff, args.tile_views)
     out = os.path.abspath(args.out)
     work = os.path.abspath(args.work or out + "_work")
     os.makedirs(out, exist_ok=True)
@@ -187,7 +188,7 @@ def as_number(value):
 
 
 def compare(args):
-    released = release(args.build, args.stage)
+    released = release(args.build, args.stage, args.variant, args.signoff, args.tile_views)
     handoff = os.path.abspath(args.handoff)
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
@@ -260,6 +261,9 @@ def main():
         command = commands.add_parser(name)
         command.add_argument("--build", required=True, help="build folder of the signed-off segment")
         command.add_argument("--stage", default="6_final")
+        command.add_argument("--variant", default="base", help="flow variant of the routed database")
+        command.add_argument("--signoff", default=DESIGN, help="the sign-off run's folder under build/signoff")
+        command.add_argument("--tile-views", help="tile views that the sign-off read; default build/dsp_tile/views")
         command.add_argument("--jobs", type=int, default=3)
     commands.choices["write"].add_argument("--out", required=True, help="folder for the hand-off SDCs")
     commands.choices["write"].add_argument("--work", help="folder for the session logs")

@@ -54,6 +54,19 @@ def digest(path):
     return hasher.hexdigest()
 
 
+def expand(value, names):
+    """The configuration with each $NAME of its [vars] replaced, as the sign-off command reads it."""
+    if isinstance(value, str):
+        for name in sorted(names, key=len, reverse=True):
+            value = value.replace(f"${name}", str(names[name]))
+        return value
+    if isinstance(value, list):
+        return [expand(item, names) for item in value]
+    if isinstance(value, dict):
+        return {key: expand(item, names) for key, item in value.items()}
+    return value
+
+
 def macro_views(config, corner, root, build):
     """(configuration name, path) of each macro's Liberty at this corner."""
     views = []
@@ -274,6 +287,7 @@ def main():
     parser.add_argument("--root", type=Path, default=ROOT, help="checkout with the SDCs and sign-off configuration")
     parser.add_argument("--build", type=Path, help="build folder of that sign-off run, for build/... views; default two above --signoff")
     parser.add_argument("--signoff-config", type=Path, help="default signoff/dsp_LEVEL.toml under --root")
+    parser.add_argument("--name", help="the sign-off run's design name; default dsp_LEVEL")
     parser.add_argument("--paths", type=int, default=5, help="paths per mode, corner and check")
     parser.add_argument("--tolerance", type=float, default=0.5, help="ps between this run's worst slack and report.json's")
     parser.add_argument("--threads", type=int, default=3, help="openroad threads in each session")
@@ -285,7 +299,7 @@ def main():
     args = parser.parse_args()
     if len(args.section_marks) != 2:
         parser.error("--section-marks takes two characters")
-    args.name = f"dsp_{args.level}"
+    args.name = args.name or f"dsp_{args.level}"
     args.root = args.root.resolve()
     args.signoff = (args.signoff or args.root / "build" / "signoff" / args.name).resolve()
     args.build = (args.build or args.signoff.parent.parent).resolve()
@@ -302,6 +316,7 @@ def main():
         return 1
     with open(config_path, "rb") as stream:
         config = tomllib.load(stream)
+    config = expand(config, config.get("vars", {}))
     report = json.loads(report_path.read_text())
     if report.get("name") != args.name:
         print(f"worst_paths {args.level}: FAIL, {report_path} is of {report.get('name')}")

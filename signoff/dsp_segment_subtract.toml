@@ -16,12 +16,31 @@ odb = "build/dsp_segment/results/asap7/dsp_segment/$variant/6_final.odb"
 gds = "build/dsp_segment/results/asap7/dsp_segment/$variant/6_final.gds"
 
 # METAL-ONLY CHANGE
-# The stage routes signal nets on M2 to M7 and lands its V1 vias on the cells'
-# M1 pins, whose enclosures change M1 too. The layers above are held.
+# The stage routes the touched nets on M2 to M4 and lands its V1 vias on the
+# cells' M1 pins, whose enclosures change M1 too. Every other net is held, and
+# the layers from V4 up are held. The netlist and logic items are left out
+# because the REVISION read path adds gates on purpose; equiv and rtl judge it
+# against the patched RTL instead.
 [frozen]
 start = "$start/6_final.odb"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 [[macro]]
 name = "fakeregfile_128x64"

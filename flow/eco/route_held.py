@@ -1,4 +1,5 @@
 import os
+import re
 import sys
 
 import odb
@@ -147,6 +148,23 @@ def copy_wire(source, target, block, tech):
     encoder.end()
 
 
+# The DEF reader refuses a non-default rule without every routing layer, as
+# the segment's clock trunk rule (M1 to M7) is. Every net that carries it is
+# held, so the routing session reads a copy without the rules.
+def routing_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    if "NONDEFAULTRULES" not in text:
+        return path
+    text = re.sub(r"^NONDEFAULTRULES .*?^END NONDEFAULTRULES\n", "", text, flags=re.S | re.M)
+    text = re.sub(r" \+ NONDEFAULTRULE \S+", "", text)
+    copy = os.path.splitext(path)[0] + "_routing.def"
+    with open(copy, "w") as handle:
+        handle.write(text)
+    print(f"Metal ECO routing: read {copy}, without the non-default rules", flush=True)
+    return copy
+
+
 def main():
     edited = setting("ECO_EDITED")
     touched_file = setting("ECO_TOUCHED")
@@ -165,7 +183,7 @@ def main():
     for lef in lefs:
         tech.readLef(lef)
     design = Design(tech)
-    design.readDef(setting("ECO_EDITED_DEF"))
+    design.readDef(routing_def(setting("ECO_EDITED_DEF")))
     block = design.getBlock()
 
     # HOLD
