@@ -750,7 +750,61 @@ existing gate, or within about 8 um of a group when it is added in series.
 ``flow/common/check_spares.tcl`` checks the rule, and that every group is
 complete, fixed, tied and unused, on each level's final database.
 
+After a change, the rule counts each kind on its own. The cells that a
+release's change uses are listed in ``flow/<level>/spares_used.txt``, with
+the release and their use, and the check of that release's database takes
+them as used. A used cell must drive a load, and every other cell must still
+be tied and unloaded. A group then serves a kind while its cell of that kind
+is free, and every control register must lie within 20 um of a group with a
+free cell of every kind. A change therefore takes its cells from a group
+whose neighbours still cover its registers, which is not always the nearest
+group (section `Cascade subtract (release 1.4)`_).
+
 The metal-only change procedure is in :doc:`integration`.
+
+Cascade subtract (release 1.4)
+------------------------------
+
+Systolic and difference kernels need A x B minus the cascade word. Release
+1.4 gives FP mode ``addend`` code 3 this meaning, and adds a REVISION
+register at 0x01 that reads 1 (:doc:`interface`). Both are made as a
+metal-only change on the spare cells of release 1.3.1's databases, so the
+base layers of both levels are those of release 1.3.1.
+
+The RTL change is ``eco/subtract/rtl.patch``. In each slice the fresh
+addend's bit 31 becomes ``selected_addend[31] ^ (m2_fp & m2_addend == 3 &
+casc_in_valid)``, where ``selected_addend`` is the release 1.3.1 addend
+selection. In gates this is the D input of ``m3_addend[31]``:
+
+- NAND2 of the cascade valid bit and ``m2_addend[1]``,
+- AOI21 of ``m2_addend[0]`` and ``m2_fp``, with B left on the tie-low net,
+  which makes it a second NAND2,
+- NOR2 of the two, which is 1 for code 3 in FP with a valid cascade word,
+- XOR2 of that with the old ``fresh_addend[31]``.
+
+The gates come from one group per slice, ``s0_5`` and ``s1_3``. The nearest
+group to the addend selection of slice 0, ``s0_4``, is not used, because
+without its NAND2, NOR2, AOI21 and XOR2 the clock gate of ``m1_data`` would lie
+22.7 um from a group with those kinds free. With ``s0_5`` and ``s1_3`` used,
+every control register lies within 17.9 um of a group with every kind free.
+
+In the segment, bit 0 of the register file's read data register takes
+``read_value[0] | (command_addr == 8'h01)``. The address registers give
+their bits inverted, and the netlist already decodes ``command_addr[3:0] ==
+1``, so the group ``regfile_1`` beside the address registers gives a NAND2
+and an AOI21 used as a NAND2 for the upper nibble's zero test, a NOR2 to
+combine them, and the AO22 (with B2 on the group's tie-high net) to OR the
+match into the read value.
+
+Integer mode keeps code 3 equal to code 2, since a 64-bit negation of the
+cascade word needs more gates than a slice's groups hold.
+
+Each level's change starts from the released database. The checksums of
+release 1.3.1's final databases and the versions and fingerprint of the
+tools that built them are in ``doc/release_databases.csv``, written by
+``scripts/release_base.py record``. ``make tile-subtract`` and ``make
+segment-subtract`` run ``scripts/release_base.py check`` first and stop
+unless the rebuilt database and the tools match the record.
 
 Control
 -------

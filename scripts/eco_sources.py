@@ -6,8 +6,8 @@ import subprocess
 import sys
 from pathlib import Path
 
-COPIED = ["rtl", "models", "model", "tb", "tests/cases"]
-PATCHES = ["rtl.patch", "model.patch", "tb.patch"]
+COPIED = ["rtl", "models", "model", "tb", "tests/cases", "tests/test_model.py"]
+PATCHES = ["rtl.patch", "model.patch", "test_model.patch", "tb.patch"]
 DESIGNS = {"design.json": "dsp_segment.json", "designs/dsp_tile.json": "dsp_tile.json"}
 
 
@@ -42,8 +42,12 @@ def main():
     # COPY
     if out.exists():
         shutil.rmtree(out)
-    for folder in COPIED:
-        shutil.copytree(folder, source / folder)
+    for name in COPIED:
+        if Path(name).is_dir():
+            shutil.copytree(name, source / name)
+        else:
+            (source / name).parent.mkdir(parents=True, exist_ok=True)
+            shutil.copy2(name, source / name)
 
     # PATCH
     for name in PATCHES:

@@ -115,3 +115,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the segment's flops become scan flops at the floorplan; after global placement each main chain runs through the tiles as the RTL links them and then through the segment's own flops to scan_out"
+
+# PLANTED MISTAKES
+# Each patch plants a likely mistake of the change in the patched RTL copy,
+# and the patched bench must fail on it.
+[[fault]]
+patch = "eco/subtract/faults/subtract_invalid_word.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/subtract/faults/subtract_integer.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/subtract/faults/subtract_pass_through.patch"
+fails = "bench"

@@ -111,3 +111,18 @@ reason = "the lockup latches take the clock at the tile's pin through their own 
 what = "unread_input"
 names = ["test_mode"]
 reason = "the tile has no reset bypass or clock mux for test_mode to select; the port keeps the tile's scan interface the same as the segment's"
+
+# PLANTED MISTAKES
+# Each patch plants a likely mistake of the change in the patched RTL copy,
+# and the patched bench must fail on it.
+[[fault]]
+patch = "eco/subtract/faults/subtract_invalid_word.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/subtract/faults/subtract_integer.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/subtract/faults/subtract_pass_through.patch"
+fails = "bench"

@@ -13,9 +13,9 @@ tile-eco: ECO_LIST ?= flow/dsp_tile/eco_rehearsal.txt
 segment-eco: ECO_LIST ?= flow/dsp_segment/eco_rehearsal.txt
 
 # Router passes after the first, and the routing layers of the touched nets.
-# Every other net is held as fixed metal (route_held.py), so the passes work
-# on the touched nets' own markers alone.
-ECO_ROUTE_END_ITERATION ?= 4
+# Passes 0 to 2 route only nets without wires (route_held.py), so the stage
+# stops after pass 2.
+ECO_ROUTE_END_ITERATION ?= 2
 ECO_BOTTOM_LAYER ?= M2
 tile-eco: ECO_TOP_LAYER ?= M4
 segment-eco: ECO_TOP_LAYER ?= M4
@@ -109,6 +109,7 @@ subtract-sources:
 	$(PYTHON) scripts/eco_sources.py --change eco/subtract --out $(SUBTRACT_DIR)
 
 subtract-bench: subtract-sources
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(SUBTRACT_DIR)/src/tests/test_model.py
 	signoff run signoff/dsp_segment_subtract.toml --only lock,design,bench -j $(JOBS) --out build/signoff_only/subtract_bench
 
 tile-subtract-synth: subtract-sources

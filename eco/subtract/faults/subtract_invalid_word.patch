@@ -1,0 +1,13 @@
+deliberate test bug: addend code 3 in FP inverts the sign of the negative zero that stands for an
+invalid cascade word, so a zero product of negative sign gives +0 instead of -0.
+--- a/build/subtract/src/rtl/dsp_slice.sv
++++ b/build/subtract/src/rtl/dsp_slice.sv
+@@ -277,7 +277,7 @@
+ 
+   // Code 3 in FP subtracts a valid cascade word by inverting its sign. The
+   // integer accumulate keeps code 3 equal to code 2.
+-  assign subtract_cascade = m2_fp & (m2_addend == ADDEND_CASCADE_SUBTRACT) & casc_in_valid;
++  assign subtract_cascade = m2_fp & (m2_addend == ADDEND_CASCADE_SUBTRACT);
+   assign fresh_addend = {selected_addend[63:32], selected_addend[31] ^ subtract_cascade, selected_addend[30:0]};
+ 
+   logic m3_operation;
