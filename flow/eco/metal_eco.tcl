@@ -595,11 +595,11 @@ if {$changed || [llength [$block getInsts]] != [dict size $placed]} {
 }
 
 # ROUTING
-# The wires of every touched net are taken up. A session of its own then holds
-# every other net as fixed metal, routes the touched nets alone between
-# ECO_BOTTOM_LAYER and ECO_TOP_LAYER, and copies their new wires into this
-# edited database, so that no other net and no layer above the top one
-# changes.
+# The wires of every touched net are taken up. A session of its own then
+# routes the touched nets alone between ECO_BOTTOM_LAYER and ECO_TOP_LAYER,
+# and its new wires are copied into this edited database, so that no other
+# net and no layer above the top one changes. Written back by the router, the
+# held nets would lose the TAPER flags of their pin stubs.
 foreach net $metal_eco::touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -611,7 +611,6 @@ set edited [file join $::env(OBJECTS_DIR) 5_3_metal_eco_edited.odb]
 set touched_file [file join $::env(OBJECTS_DIR) metal_eco_touched.txt]
 set pins_file [file join $::env(OBJECTS_DIR) metal_eco_pins.txt]
 write_db $edited
-write_def [file rootname $edited].def
 set handle [open $touched_file w]
 foreach net $metal_eco::touched {
   puts $handle [$net getName]
@@ -626,7 +625,6 @@ close $handle
 set drc_report [file join $::env(REPORTS_DIR) 5_route_metal_eco_drc.rpt]
 file delete $drc_report [file join $out_dir 6_1_fill.odb]
 set ::env(ECO_EDITED) $edited
-set ::env(ECO_EDITED_DEF) [file rootname $edited].def
 set ::env(ECO_TOUCHED) $touched_file
 set ::env(ECO_PINS) $pins_file
 set ::env(ECO_ROUTED) [file join $out_dir 6_1_fill.odb]
@@ -634,7 +632,7 @@ set ::env(ECO_DRC_REPORT) $drc_report
 set ::env(ECO_START_SDC) $start_sdc
 set ::env(ECO_LIST_FILE) $eco_list
 set ::env(ECO_START_DB) $start_db
-foreach {name default} {ECO_BOTTOM_LAYER M2 ECO_TOP_LAYER M4 ECO_ROUTE_END_ITERATION 4} {
+foreach {name default} {ECO_BOTTOM_LAYER M2 ECO_TOP_LAYER M4 ECO_ROUTE_END_ITERATION 2} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     set ::env($name) $default
   }

@@ -1,5 +1,4 @@
 import os
-import re
 import sys
 
 import odb
@@ -20,74 +19,42 @@ def read_touched(path):
         return {line.strip() for line in handle if line.strip()}
 
 
+def layers_between(tech, bottom, top):
+    """Routing layers from bottom to top, with the cut layers between and the cells' M1 below them."""
+    names = [layer.getName() for layer in tech.getLayers()]
+    low, high = names.index(bottom), names.index(top)
+    return set(names[low:high + 1]) | {"M1", "V1"}
+
+
+def wire_layers(wire):
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layers = []
+    while True:
+        code = decoder.next()
+        if code == decoder.END_DECODE:
+            return layers
+        if code in (decoder.PATH, decoder.JUNCTION, decoder.SHORT, decoder.VWIRE):
+            layers.append(decoder.getLayer())
+        elif code == decoder.TECH_VIA:
+            via = decoder.getTechVia()
+            layers += [via.getBottomLayer(), via.getTopLayer()]
+        elif code == decoder.VIA:
+            via = decoder.getVia()
+            layers += [via.getBottomLayer(), via.getTopLayer()]
+
+
+def wire_codes(net):
+    wire = net.getWire()
+    if wire is None:
+        return None
+    return [(wire.getOpcode(index) & WIRE_CODE_MASK, wire.getData(index)) for index in range(wire.length())]
+
+
 # The wire codec keeps a patch rectangle as its code and three operands after
 # it, which the decoder cannot hand out in Python.
 def patch_offsets(wire, index):
     return [wire.getData(index + step) for step in range(4)]
-
-
-def other_layer(via, layer):
-    if via.getBottomLayer().getName() == layer.getName():
-        return via.getTopLayer()
-    return via.getBottomLayer()
-
-
-# HELD NETS
-# Each shape of a held net becomes a special wire of that net, so that the
-# router takes it as fixed metal and routes no held net again. Segments get
-# the DEF default extension of half the width unless the point gives its own.
-def hold(net):
-    wire = net.getWire()
-    swire = odb.dbSWire_create(net, "NONE")
-    decoder = odb.dbWireDecoder()
-    decoder.begin(wire)
-    layer = None
-    width = 0
-    point = None
-    virtual = False
-    shapes = 0
-    while True:
-        code = decoder.next()
-        if code == decoder.END_DECODE:
-            break
-        if code in (decoder.PATH, decoder.JUNCTION, decoder.SHORT, decoder.VWIRE):
-            layer = decoder.getLayer()
-            width = layer.getWidth()
-            point = None
-            virtual = code == decoder.VWIRE
-        elif code == decoder.RULE:
-            width = decoder.getRule().getWidth()
-        elif code in (decoder.POINT, decoder.POINT_EXT):
-            if code == decoder.POINT:
-                x, y = decoder.getPoint()
-                extension = width // 2
-            else:
-                x, y, extension = decoder.getPoint_ext()
-            if point is not None and not virtual and (x, y) != point[:2]:
-                (x1, y1, e1), (x2, y2, e2) = sorted([point, (x, y, extension)])
-                half = width // 2
-                if y1 == y2:
-                    odb.dbSBox_create(swire, layer, x1 - e1, y1 - half, x2 + e2, y1 + half, "NONE")
-                elif x1 == x2:
-                    odb.dbSBox_create(swire, layer, x1 - half, y1 - e1, x1 + half, y2 + e2, "NONE")
-                else:
-                    sys.exit(f"metal ECO routing: {net.getName()} has a diagonal segment")
-                shapes += 1
-            point = (x, y, extension)
-        elif code in (decoder.TECH_VIA, decoder.VIA):
-            via = decoder.getTechVia() if code == decoder.TECH_VIA else decoder.getVia()
-            odb.dbSBox_create(swire, via, point[0], point[1], "NONE")
-            shapes += 1
-            layer = other_layer(via, layer)
-            width = layer.getWidth()
-            point = (point[0], point[1], width // 2)
-        elif code == decoder.RECT:
-            dx1, dy1, dx2, dy2 = patch_offsets(wire, decoder.getJunctionId())
-            odb.dbSBox_create(swire, layer, point[0] + dx1, point[1] + dy1, point[0] + dx2, point[1] + dy2, "NONE")
-            shapes += 1
-    odb.dbWire_destroy(wire)
-    net.setSpecial()
-    return shapes
 
 
 # SPLICE
@@ -148,23 +115,6 @@ def copy_wire(source, target, block, tech):
     encoder.end()
 
 
-# The DEF reader refuses a non-default rule without every routing layer, as
-# the segment's clock trunk rule (M1 to M7) is. Every net that carries it is
-# held, so the routing session reads a copy without the rules.
-def routing_def(path):
-    with open(path) as handle:
-        text = handle.read()
-    if "NONDEFAULTRULES" not in text:
-        return path
-    text = re.sub(r"^NONDEFAULTRULES .*?^END NONDEFAULTRULES\n", "", text, flags=re.S | re.M)
-    text = re.sub(r" \+ NONDEFAULTRULE \S+", "", text)
-    copy = os.path.splitext(path)[0] + "_routing.def"
-    with open(copy, "w") as handle:
-        handle.write(text)
-    print(f"Metal ECO routing: read {copy}, without the non-default rules", flush=True)
-    return copy
-
-
 def main():
     edited = setting("ECO_EDITED")
     touched_file = setting("ECO_TOUCHED")
@@ -173,60 +123,85 @@ def main():
     bottom = setting("ECO_BOTTOM_LAYER")
     top = setting("ECO_TOP_LAYER")
     threads = setting("ECO_THREADS", "4")
-    end_iteration = setting("ECO_ROUTE_END_ITERATION", "4")
+    end_iteration = setting("ECO_ROUTE_END_ITERATION", "2")
     touched = read_touched(touched_file)
 
-    # The router crashes after routing a database read from .odb with nets
-    # made special in the session, and not one read from DEF and LEF.
     tech = Tech()
-    lefs = [os.environ["TECH_LEF"]] + os.environ["SC_LEF"].split() + os.environ.get("ADDITIONAL_LEFS", "").split()
-    for lef in lefs:
-        tech.readLef(lef)
     design = Design(tech)
-    design.readDef(routing_def(setting("ECO_EDITED_DEF")))
+    design.readDb(edited)
     block = design.getBlock()
 
     # HOLD
-    held = 0
-    held_shapes = 0
+    # On a routed database the router's first three passes route only the
+    # nets that have no wires and rip up no net that has them, so the
+    # touched nets are routed against every other net as it stands, with all
+    # of the technology's rules. Later passes repair markers by ripping up
+    # any net, so the stage ends after pass 2. The global router routes
+    # every net that is not special, so the held nets are special while it
+    # makes the touched nets' guides on the ECO's layers, and regular again
+    # for the detailed router, which then runs on the flow's layer range:
+    # with a narrower one it takes a held net whose wires leave the range for
+    # an unrouted net with routes, and stops (DRT-0415).
     found = set()
+    held = []
+    allowed = layers_between(tech.getDB().getTech(), bottom, top)
     for net in block.getNets():
-        name = net.getName()
-        if name in touched:
-            found.add(name)
-            continue
-        if net.getSigType() in ("POWER", "GROUND") or net.isSpecial():
-            continue
-        if net.getWire() is not None:
-            held_shapes += hold(net)
-        else:
-            net.setSpecial()
-        # The routed database keeps every net's old guides, which the router
-        # reads and checks against the layer range.
-        net.clearGuides()
-        held += 1
+        if net.getName() in touched:
+            found.add(net.getName())
+        elif not net.isSpecial():
+            held.append(net)
     missing = touched - found
     if missing:
         sys.exit(f"metal ECO routing: touched nets not in the edited database: {sorted(missing)[:5]}")
-    print(f"Metal ECO routing: {held} nets held as fixed metal ({held_shapes} shapes), {len(touched)} nets to route on {bottom} to {top}")
+    if int(end_iteration) > 2:
+        sys.exit(f"metal ECO routing: ECO_ROUTE_END_ITERATION {end_iteration} would let the router rip up held nets")
+    print(f"Metal ECO routing: {len(touched)} nets to route on {bottom} to {top}, {len(held)} nets held", flush=True)
+
+    before = {net.getName(): wire_codes(net) for net in block.getNets()
+              if net.getName() not in touched and net.getWire() is not None}
 
     # ROUTE
     # A command's error does not reach Python from evalTclString, so each one
     # is caught in Tcl and ends the session.
-    for command in [
-        f"set_thread_count {threads}",
-        "source $::env(FASTROUTE_TCL)",
-        f"set_routing_layers -signal {bottom}-{top} -clock {bottom}-{top}",
-        "global_route -verbose",
-        f"detailed_route -output_drc {drc_report} -droute_end_iter {end_iteration} -verbose 1",
-    ]:
+    def run(command):
         print(f"Metal ECO routing: {command}", flush=True)
         design.evalTclString(f"if {{[catch {{{command}}} message]}} {{ puts \"Metal ECO routing failed: $message\"; exit 1 }}")
+
+    run(f"set_thread_count {threads}")
+    run("source $::env(FASTROUTE_TCL)")
+    run(f"set_routing_layers -signal {bottom}-{top} -clock {bottom}-{top}")
+    for net in held:
+        net.setSpecial()
+    run("global_route -verbose")
+    for net in held:
+        net.clearSpecial()
+    run("set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) "
+        "-clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)")
+    run(f"detailed_route -output_drc {drc_report} -droute_end_iter {end_iteration} -verbose 1")
+
+    # The detailed router keeps to the guides where it can, and may leave them
+    # up to the flow's top layer, so the layers that each touched net uses are
+    # listed for the record.
+    above = {}
+    for name in sorted(touched):
+        wire = block.findNet(name).getWire()
+        used = {layer.getName() for layer in wire_layers(wire)} if wire is not None else set()
+        for layer in used - allowed:
+            above.setdefault(layer, []).append(name)
+    for layer, names in sorted(above.items()):
+        print(f"Metal ECO routing: {len(names)} touched nets use {layer}, above {top}: {', '.join(names)}", flush=True)
     unrouted = [name for name in sorted(touched)
                 if block.findNet(name).getWire() is None
                 and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
     if unrouted:
         sys.exit(f"metal ECO routing: {len(unrouted)} touched nets have no wires after routing: {unrouted[:5]}")
+
+    # The router's write-back drops flags such as TAPER, so the held nets are
+    # compared by their codes without flags and their operands.
+    moved = [name for name, codes in before.items() if wire_codes(block.findNet(name)) != codes]
+    if moved:
+        sys.exit(f"metal ECO routing: the router changed {len(moved)} held nets: {moved[:5]}")
+    print(f"Metal ECO routing: {len(before)} held nets keep their wires", flush=True)
 
     # SPLICE
     database = odb.dbDatabase.create()
