@@ -24,7 +24,7 @@
 -            return cascade_data & MASK32 if mode.fp else cascade_data
 +            if not mode.fp:
 +                return cascade_data
-+            # Code 3 subtracts a valid cascade word by inverting its sign bit.
++            # Code 3 inverts the sign bit of a valid word, so the FP sum subtracts it.
 +            return (cascade_data ^ SIGN_BIT if mode.addend == 3 else cascade_data) & MASK32
          return NEGATIVE_ZERO if mode.fp else 0
  
@@ -33,7 +33,7 @@
              else:
                  own_word = INVALID_WORD
              if mode.pass_through:
-+                # the word as it arrived, never inverted by addend code 3
++                # Pass the word on as it arrived, without the code 3 inversion.
                  own_word = (cascade_valid, cascade_data)
              self.cascade_words[index][cycle] = own_word
          self.results[cycle + RESULT_LATENCY] = delivered
@@ -42,7 +42,7 @@
  
  ID_VALUE = 0x4453 << 16 | TILES << 8 | SLICES_PER_TILE
 +REVISION_ADDRESS = 0x01
-+REVISION_VALUE = 1          # metal revision: 0 up to release 1.3.1, 1 from release 1.4
++REVISION_VALUE = 1          # 0 up to release 1.3.1, 1 from release 1.4
  MODE_MASK = 0x1F
  FEED_MASK = 0x7F_7F7F
  STATUS_RUNNING = 1 << 0

@@ -1,12 +1,11 @@
 --- a/tb/bench_reference.sv
 +++ b/tb/bench_reference.sv
-@@ -15,6 +15,18 @@
+@@ -15,6 +15,17 @@
      return a_wide * b_wide;
    endfunction
  
 +  // CASCADE ADDEND
-+  // Fresh addend of addend codes 2 and 3. An invalid word counts as zero, negative zero in FP. Code 3 inverts
-+  // bit 31 of a valid word in FP, so that the operation subtracts it, and adds the word in integer mode.
++  // Code 3 inverts bit 31 of a valid word only in FP. In integer mode it adds the word as code 2 does.
 +  function automatic logic [63:0] cascade_addend(input logic fp, input int code, input logic valid,
 +                                                 input logic [63:0] word);
 +    if (!valid)
@@ -44,21 +43,18 @@
  
    // OWNERSHIP AS SEEN BY THE WRITE PORT
    localparam int HALF_FREE = 0;
-@@ -232,6 +241,31 @@
+@@ -232,6 +241,28 @@
    int hold_after_ack = 0;                // fabric cycles reg_req stays high after reg_ack
    int hold_through_reset = 0;            // fabric cycles reg_req stays high after a fabric reset
  
 +  // RESULT LOG
-+  // While log_results is set, every checked result and casc_out word is also kept in order, so that a directed
-+  // test can compare them with the values that the specification gives.
-+  bit log_results = 1'b0;
++  bit log_results = 1'b0;                // keep checked results and casc_out words in order
 +  logic [31:0] result_log [SLICES][$];
 +  logic [63:0] casc_log [$];
 +
 +  // MODE WRITE IN FLIGHT
-+  // While switch_slice has a MODE write in flight, an operation on it may be captured with the old or the new
-+  // value. Its slot keeps the result and the cascade word of both, which the main checks leave to
-+  // check_switch_result and, for the top slice, check_switch_cascade.
++  // An operation on switch_slice during its MODE write can be captured with the old or the new value. Both
++  // results and cascade words are kept in its slot and are checked by check_switch_result and check_switch_cascade.
 +  localparam int SWITCH_NONE = 0;
 +  localparam int SWITCH_OLD = 1;
 +  localparam int SWITCH_NEW = 2;
@@ -76,12 +72,11 @@
    // ERRORS AND END OF RUN
    function automatic void fail(string message);
      errors++;
-@@ -326,6 +360,53 @@
+@@ -326,6 +357,51 @@
      end
    endtask
  
-+  // An operation captured while a MODE write was in flight gives the result of the old or of the new value, and
-+  // once one operation has taken the new value, every later one does.
++  // The result must come from the old or the new MODE value, and no old result may follow a new one.
 +  function automatic void check_switch_result(int index);
 +    int slice;
 +    logic [31:0] value;
@@ -106,8 +101,7 @@
 +    end
 +  endfunction
 +
-+  // The top slice's casc_out word of such an operation, one cycle after its result, must come from the same
-+  // MODE value as its result.
++  // The casc_out word of the top slice follows its result by one cycle and must come from the same MODE value.
 +  function automatic void check_switch_cascade(int index);
 +    int seen;
 +    if (switch_slot_slice[index] != SLICES - 1 || casc_out_valid !== 1'b1 || switch_casc_old[index] === switch_casc_new[index])
@@ -130,7 +124,7 @@
    // MAIN DOMAIN OUTPUT CHECKS
    function automatic void check_main_outputs();
      expect_t entry;
-@@ -348,6 +429,8 @@
+@@ -348,6 +424,8 @@
              fail($sformatf("cycle %0d slice %0d: fab_result %h, expected %h", cycle, slice, fab_result[32*slice +: 32], entry.data));
            held_result[slice] = fab_result[32*slice +: 32];
            held_result_known[slice] = 1'b1;
@@ -139,7 +133,7 @@
          end
        end else begin
          if (fab_result_valid[slice] !== 1'b0)
-@@ -359,6 +442,8 @@
+@@ -359,6 +437,8 @@
          end
        end
      end
@@ -148,7 +142,7 @@
  
      // The launch register loads the top slice's output of the previous cycle.
      entry = expected[SLICES-1][(cycle - 1) % RING];
-@@ -371,7 +456,11 @@
+@@ -371,7 +451,11 @@
            fail($sformatf("cycle %0d: casc_out_data %h, expected %h", cycle, casc_out_data, entry.casc_data));
          held_casc = casc_out_data;
          held_casc_known = 1'b1;
@@ -160,7 +154,7 @@
      end else begin
        if (casc_out_valid !== 1'b0)
          fail($sformatf("cycle %0d: casc_out_valid high, expected none", cycle));
-@@ -380,6 +469,7 @@
+@@ -380,6 +464,7 @@
          held_casc = casc_out_data;
        end
      end
@@ -168,7 +162,7 @@
    endfunction
  
    // ROW DRIVER PORTS
-@@ -461,8 +551,13 @@
+@@ -461,8 +546,13 @@
      int k;
      logic [31:0] addend;
      bit addend_known;
@@ -182,7 +176,7 @@
      cascade_word(slice, word_valid, word, word_known);
      entry = '{valid: 1'b0, known: 1'b1, data: '0, casc_valid: 1'b0, casc_known: 1'b1, casc_data: '0};
  
-@@ -477,10 +572,7 @@
+@@ -477,10 +567,7 @@
          fresh_known = 1'b1;
        end
        default: begin
@@ -194,13 +188,13 @@
          fresh_known = word_known;
        end
      endcase
-@@ -506,6 +598,22 @@
+@@ -506,6 +593,22 @@
          entry.data = channel[slice][k];
          entry.known = channel_known[slice][k];
          entry.casc_data = {32'h0, channel[slice][k]};
 +
-+        // A MODE write in flight switches between FP codes 2 and 3 without accumulate, and may switch the pass
-+        // bit. The slot keeps both results and cascade words, and the channel is unknown where they differ.
++        // Only FP codes 2 and 3 without accumulate are switched, with or without pass-through. The channel is
++        // unknown where the old and the new result differ.
 +        if (slice == switch_slice) begin
 +          other = restart ? fp_fma(a, b, 32'(cascade_addend(1'b1, int'(switch_value[3:2]), word_valid, word))) : entry.data;
 +          switch_slot_slice[slot] = slice;
@@ -217,7 +211,7 @@
        end
        entry.valid = 1'b1;
        op_count[slice] = op_count[slice] + 1;
-@@ -533,6 +641,8 @@
+@@ -533,6 +636,8 @@
        entry.casc_valid = entry.valid;
        entry.casc_known = entry.known;
      end
@@ -226,7 +220,7 @@
      expected[slice][(cycle + LATENCY) % RING] = entry;
      if (slice == trace_slice && (a_valid || c_valid || entry.casc_valid))
        $display("trace cycle %0d slice %0d mode %b: a %b %h c %b %h b %b %h cascade %b %b %h -> result %b %b %h, cascade %b %b %h",
-@@ -981,6 +1091,25 @@
+@@ -981,6 +1086,24 @@
        fail($sformatf("%s (%h) reads %h, expected %h under mask %h", name, address, data, value, care));
    endtask
  
@@ -238,7 +232,6 @@
 +    log_results = 1'b1;
 +  endfunction
 +
-+  // Compares the results that a slice gave since start_log with the values that a directed test expects.
 +  function automatic void check_log(int slice, string name, logic [31:0] values [$]);
 +    checks++;
 +    if (result_log[slice].size() != values.size())
@@ -252,7 +245,7 @@
    function automatic logic [31:0] status_value(int tile);
      logic [1:0] owned;
      owned = owned_halves(tile);
-@@ -1153,6 +1282,7 @@
+@@ -1153,6 +1276,7 @@
  
    task automatic check_registers_reset();
      register_check(8'h00, ID_VALUE, '1, "ID");
@@ -260,7 +253,7 @@
      for (int tile = 0; tile < TILES; tile++) begin
        register_check(tile_address(tile, 0), '0, '1, "MODE");
        register_check(tile_address(tile, 1), '0, '1, "MODE");
-@@ -1418,6 +1548,122 @@
+@@ -1418,6 +1542,121 @@
        half = 1 - half;
      end
      idle(LATENCY);
@@ -268,8 +261,7 @@
 +  endtask
 +
 +  // FP SUBTRACT
-+  // Addend code 3 in FP on tile 0 gives A x B - cascade. Slice 0 takes its cascade words from casc_in, and
-+  // slice 1 subtracts slice 0's result five cycles later.
++  // Slice 0 takes its words from casc_in, and slice 1 subtracts the result of slice 0 five cycles later.
 +  typedef struct packed {
 +    logic [31:0] a;
 +    logic [31:0] b;
@@ -290,7 +282,7 @@
 +    int words;
 +    int index;
 +
-+    // every class on both sides, with the results that the specification gives
++    // operand classes on both sides
 +    subtract_case(FP_THREE, FP_TWO, 1'b1, 64'h3f80_0000, 32'h40a0_0000);                // 3 x 2 - 1
 +    subtract_case(FP_ONE, FP_ONE, 1'b1, 64'h4040_0000, 32'hc000_0000);                  // 1 - 3
 +    subtract_case(32'hc000_0000, 32'h3fc0_0000, 1'b1, 64'hbf80_0000, 32'hc000_0000);    // -3 - (-1)
@@ -328,7 +320,7 @@
 +    subtract_case(FP_THREE, FP_TWO, 1'b0, 64'h0, 32'h40c0_0000);                        // invalid word
 +    subtract_case(FP_ONE, FP_ONE, 1'b1, 64'hffff_ffff_3f80_0000, 32'h0000_0000);        // bits 63:32 unread
 +
-+    // B in lane 0 of a window on tile 0, and 1.0 in lane 1, where slice 1 computes 1 x 1.0 - slice 0's result
++    // window with B in lane 0 and 1.0 in lane 1
 +    stop_feeder(0);
 +    foreach (subtract_cases[k])
 +      push_write(0, k, {FP_ONE, subtract_cases[k].b}, 8'hff);
@@ -353,8 +345,8 @@
 +    casc_in_junk = 1'b0;
 +    check_log(0, "FP code 3", values);
 +
-+    // Every case of the file and of the bench again on slice 0, with the cascade word -C, so that A x B - (-C)
-+    // gives the result of A x B + C. Slice 1 takes its own cases and subtracts slice 0's results.
++    // The FMA cases run again on slice 0 with the cascade word -C, because A x B - (-C) must give the result of
++    // A x B + C. Slice 1 runs its own cases and subtracts the results of slice 0.
 +    half = 1;
 +    push_fma_words(0, 0, half, total);
 +    drain_writes();
@@ -383,7 +375,7 @@
    endtask
  
    // INTEGER MULTIPLY-ACCUMULATE
-@@ -1516,6 +1762,61 @@
+@@ -1516,6 +1755,61 @@
        end
      end
      idle(LATENCY);
@@ -391,9 +383,9 @@
 +  endtask
 +
 +  // INTEGER CODE 3
-+  // Code 3 adds the cascade word in integer mode, as code 2 does, whatever its bit 31. Slice 0 takes casc_in
-+  // words with B from the window's first word over and over: a restart that adds a word (the last one invalid,
-+  // so 0), an accumulating operation whose valid word must not count, and a read of ACC[63:32].
++  // In integer mode code 3 adds the cascade word as code 2 does, whatever its bit 31. B stays at the first word
++  // of the window. Each step on slice 0 contains a restart that adds the word (invalid in the last step), an
++  // accumulating operation whose valid word must not count, and a read of ACC[63:32].
 +  task automatic integer_cascade_codes();
 +    logic [63:0] words [6] = '{64'h0000_0000_8000_0000, 64'hffff_ffff_8000_0001, 64'h8000_0000_8000_0000,
 +                               64'h1234_5678_9abc_def0, 64'h0000_0000_7fff_ffff, 64'hffff_ffff_ffff_ffff};
@@ -445,7 +437,7 @@
    endtask
  
    // FP MULTIPLY-ACCUMULATE
-@@ -1584,6 +1885,45 @@
+@@ -1584,6 +1878,44 @@
        end
      end
      idle(LATENCY);
@@ -453,9 +445,8 @@
 +  endtask
 +
 +  // FP ACCUMULATE WITH CODE 3
-+  // Back-to-back operations on slice 0 with B = 1.0: restarts on all three channels subtract the casc_in word or
-+  // add -0 for an invalid one, and accumulating operations take no fresh addend, so their words must not count.
-+  // A restart by fab_c_valid in accumulate mode subtracts again. Three reads return CH[0] to CH[2].
++  // Operations on slice 0 run back to back with B = 1.0. A restart subtracts the casc_in word, or adds -0 for an
++  // invalid word. Accumulating operations take no fresh addend, and their words must not count.
 +  task automatic fp_accumulate_subtract();
 +    logic [31:0] a [9] = '{FP_ONE, FP_ONE, FP_TWO, FP_TWO, FP_ONE, 32'hc040_0000, FP_ONE, FP_ONE, 32'hc000_0000};
 +    bit restart [9] = '{1, 1, 1, 0, 0, 0, 1, 0, 0};
@@ -491,20 +482,19 @@
    endtask
  
    // CASCADE
-@@ -1639,6 +1979,114 @@
+@@ -1639,6 +1971,110 @@
      random_traffic(200, '1, 60, 15, 30);
      casc_in_junk = 1'b0;
      idle(LATENCY);
 +
-+    // Subtract chains: with code 3 in every slice an integer chain adds as with code 2, and an FP chain
-+    // subtracts at every step, from casc_in to casc_out.
++    // code 3 chains, adding in integer mode and subtracting in FP
 +    set_modes('1, mode_of(1'b0, 1'b0, ADDEND_SUBTRACT, 1'b0));
 +    run_chains(160, chains, 1'b0, 1'b0);
 +    set_modes('1, mode_of(1'b1, 1'b0, ADDEND_SUBTRACT, 1'b0));
 +    run_chains(130, chains, 1'b0, 1'b1);
 +    run_chains(100, chains, 1'b1, 1'b1);
 +
-+    // codes 2 and 3 in turn up the column, with slice 1 of the odd tiles passing through with code 3
++    // codes 2 and 3 mixed, slice 1 of odd tiles passing
 +    for (int slice = 0; slice < SLICES; slice++)
 +      set_mode(slice, mode_of(1'b1, 1'b0, slice % 3 == 1 ? ADDEND_CASCADE : ADDEND_SUBTRACT,
 +                              tile_of(slice) % 2 == 1 && slice % SLICES_PER_TILE == 1));
@@ -524,10 +514,8 @@
 +  endtask
 +
 +  // PASS-THROUGH WITH CODE 3
-+  // With the feeders of tiles 0 and 7 stopped, B is 0 and each result shows its addend. Slice 0 subtracts the
-+  // casc_in word and passes it on as it arrived, and slice 1 adds what slice 0 passes. Slice 14 adds -0 for the
-+  // invalid word of the idle slice 13, and slice 15 subtracts slice 14's word and passes it to casc_out as it
-+  // arrived.
++  // The feeders of tiles 0 and 7 are stopped, so B is 0 and each result equals its addend. Slices 0 and 15
++  // subtract their words but must pass them on as they arrived. Slice 14 adds -0 for the invalid word of slice 13.
 +  task automatic cascade_subtract_pass();
 +    logic [31:0] values [$];
 +    stop_feeder(0);
@@ -565,9 +553,8 @@
 +  endtask
 +
 +  // MODE WRITES BETWEEN BACK-TO-BACK OPERATIONS
-+  // Slices 0 to 14 pass the casc_in words up, and slice 15 operates in every cycle while its MODE is switched
-+  // between FP code 2 with its own result on the cascade and FP code 3 passing through. Each operation takes the
-+  // old or the new value whole, so its result and its casc_out word agree, and the results switch once.
++  // Slice 15 operates in every cycle while its MODE is switched between FP code 2 and FP code 3 with
++  // pass-through. Each operation must take the old or the new value whole, and the results must switch once.
 +  task automatic mode_switches();
 +    bit done;
 +    logic [4:0] value;
@@ -606,7 +593,7 @@
    endtask
  
    // FEEDER
-@@ -1874,6 +2322,7 @@
+@@ -1874,6 +2310,7 @@
    task automatic test_regport();
      logic [7:0] unmapped [10] = '{8'h01, 8'h0f, 8'h12, 8'h13, 8'h17, 8'h1f, 8'h82, 8'h8f, 8'h90, 8'hff};
      register_check(8'h00, ID_VALUE, '1, "ID");
@@ -614,12 +601,12 @@
  
      // reg_req held after reg_ack
      hold_after_ack = 90;
-@@ -1887,14 +2336,18 @@
+@@ -1887,14 +2324,18 @@
      for (int tile = 0; tile < TILES; tile++)
        set_feed(tile, $urandom_range(127), $urandom_range(127), $urandom_range(127));
  
 -    // unmapped writes
-+    // unmapped writes, and writes to the read-only ID and REVISION (0x01 is REVISION from release 1.4)
++    // unmapped writes and writes to the read-only ID and REVISION (0x01 is mapped from release 1.4)
      foreach (unmapped[index])
        register_write(unmapped[index], $urandom);
      register_write(tile_address(4, OFFSET_STATUS), 32'hffff_ffff);
@@ -635,7 +622,7 @@
      check_tile_registers(0, 15);
      check_tile_registers(7, 15);
      for (int tile = 1; tile < 7; tile++)
-@@ -1968,6 +2421,7 @@
+@@ -1968,6 +2409,7 @@
      join
      drain_writes();
      register_check(8'h00, ID_VALUE, '1, "ID");
@@ -643,7 +630,7 @@
      for (int tile = 0; tile < 4; tile++)
        check_tile_registers(tile, OFFSET_STATUS);
      scan_words(5, 0, 32, 1'b0);
-@@ -2235,6 +2689,8 @@
+@@ -2235,6 +2677,8 @@
      join
      drain_writes();
      scan_words(5, 0, 24, 1'b0);
@@ -652,7 +639,7 @@
    endtask
  
    // BOTH RESETS
-@@ -2351,7 +2807,7 @@
+@@ -2351,7 +2795,7 @@
      // exercised at walking phases.
      case (test_name)
        "workload":        begin fabric_scale = 1.000; fabric_phase = 0.37; end
@@ -661,7 +648,7 @@
        "int_mac":         begin fabric_scale = 1.004; fabric_phase = 0.13; end
        "fp_mac":          begin fabric_scale = 0.996; fabric_phase = 1.47; end
        "cascade":         begin fabric_scale = 1.000; fabric_phase = 1.83; end
-@@ -2378,6 +2834,8 @@
+@@ -2378,6 +2822,8 @@
        for (int index = 0; index < RING; index++)
          expected[slice][index] = '{valid: 1'b0, known: 1'b1, data: '0, casc_valid: 1'b0, casc_known: 1'b1, casc_data: '0};
      end

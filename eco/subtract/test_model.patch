@@ -5,7 +5,7 @@
  
  
 +def fp_subtract(a, b, cascade_valid, cascade_data):
-+    """fab_result of one FP restart with addend code 3."""
++    """Result of one FP restart with addend code 3."""
 +    return model.Slice().operate(model.Mode(fp=True, addend=3), a, b, 0, True, cascade_valid, cascade_data)[0]
 +
 +
@@ -32,7 +32,7 @@
 +    (NEGATIVE_ZERO, ONE, NEGATIVE_ZERO, 0x0000_0000),         # -0 - (-0) = +0
 +    (0x0000_0000, ONE, 0x0000_0000, 0x0000_0000),
 +    (0x0000_0000, ONE, NEGATIVE_ZERO, 0x0000_0000),
-+    (NEGATIVE_ZERO, ONE, 0x0000_0001, NEGATIVE_ZERO),         # a subnormal word is a zero of its sign
++    (NEGATIVE_ZERO, ONE, 0x0000_0001, NEGATIVE_ZERO),         # subnormal word as a signed zero
 +    (NEGATIVE_ZERO, ONE, 0x8000_0001, 0x0000_0000),
 +    (ONE, ONE, 0xFFFF_FFFF_3F80_0000, 0x0000_0000),           # bits 63:32 are not read
 +], ids=lambda word: f"{word:08x}")
@@ -93,7 +93,7 @@
 +    word = 0x1234_5678_3F80_0000
 +    trace = run_column(column, stimulus, 20, {2: (True, word)})
 +    assert trace[8][0][0] == 0
-+    assert trace[13][0][1] == 0x3F80_0000                     # 2 - 1: slice 1 took the word as it arrived
++    assert trace[13][0][1] == 0x3F80_0000                     # 2 - 1 with the word as it arrived
 +
 +
 +def test_subtract_chain_through_the_column():
@@ -104,7 +104,7 @@
 +        stimulus[(chain_cycle(index // 2, index % 2), index)] = model.SliceInput(True, False, ONE, ONE, 0)
 +    trace = run_column(column, stimulus, 110, {chain_cycle(0, 0) + 2: (True, 0x4180_0000)})
 +
-+    # 1 - 16, then 1 - (-15) = 16, 1 - 16, ... alternates
++    # results alternate between 1 - 16 and 1 - (-15)
 +    for index in range(model.SLICES):
 +        results, valid, _ = trace[chain_cycle(index // 2, index % 2) + model.RESULT_LATENCY]
 +        assert valid[index] and results[index] == (0xC170_0000 if index % 2 == 0 else 0x4180_0000)
