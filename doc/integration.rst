@@ -469,13 +469,23 @@ buffers and inverters only.
 The stage (``flow/eco/metal_eco.tcl``) reads a routed database and the list,
 and refuses, writing nothing, a list that names a spare already in use, a
 cell that is not a free spare of its role, or a sink that is not on its net.
-It makes the connections, takes up the wires of every touched net and routes
-them again on the flow's layers, and writes the result as a variant of the
-level's flow (``FLOW_VARIANT``), whose report and GDS come from the flow's
-own targets. No cell is added, removed, resized or moved. The router also
-moves wires of neighbouring nets, clock nets with their non-default rule
-among them, so the patch reaches M1 (via enclosures on the spares' pins) to
-M5 in the tile and up to M7 in the segment, never the supply layers above.
+It makes the connections and takes up the wires of every touched net. A
+routing session of its own (``flow/eco/route_held.py``) then makes global
+routes for the touched nets alone on ``ECO_BOTTOM_LAYER`` to
+``ECO_TOP_LAYER`` (M2 to M4 by default) and runs the detailed router's first
+three passes, which route only nets without wires and rip up none that has
+them. The touched nets' new wires are copied into the edited database, and
+every other net keeps its wires as they were, clock nets and their
+non-default rules included. The session stops if any held net's wiring
+changed. The result is written as a variant of the level's flow
+(``FLOW_VARIANT``), whose report and GDS come from the flow's own targets. No
+cell is added, removed, resized or moved.
+
+Up to release 1.3.1 the stage routed in the editing session, and the router
+wrote every clock net with a non-default rule back without the TAPER flags
+of its pin stubs, and in the segment repaired markers that the reloaded
+stubs raised on 45 untouched nets, M7 of the clock trunk among them (run
+record "Release 1.4").
 
 A receiving team makes a change as follows:
 

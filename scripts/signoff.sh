@@ -100,7 +100,7 @@ step segment-subtract-synth make --no-print-directory segment-subtract-synth
         --segment-netlist $SUBTRACT_SEGMENT_RESULTS/6_final.v --segment-spef $SUBTRACT_SEGMENT_RESULTS/6_final.spef \
         --tile-netlist $SUBTRACT_TILE_RESULTS/6_final.v --tile-spef $SUBTRACT_TILE_RESULTS/6_final.spef
     step four-state-rtl python3 scripts/four_state.py --work build/sims/four_state_rtl --design build/subtract/dsp_segment.json
-    step four-state-netlist python3 scripts/four_state.py --work build/sims/four_state_netlist --netlist $SUBTRACT_SEGMENT_RESULTS/6_final.v --netlist $SUBTRACT_TILE_VIEWS/dsp_tile.v
+    step four-state-netlist python3 scripts/four_state.py --work build/sims/four_state_netlist --netlist build/dsp_segment/results/asap7/dsp_segment/subtract_synth/1_2_yosys.v --netlist $SUBTRACT_TILE_VIEWS/dsp_tile.v
     step segment-views make --no-print-directory segment-views SEGMENT_RESULTS=$SUBTRACT_SEGMENT_RESULTS TILE_RESULTS=$SUBTRACT_TILE_RESULTS SEGMENT_VIEWS=$PWD/build/dsp_segment/views_subtract TILE_VIEWS=$PWD/$SUBTRACT_TILE_VIEWS
     step segment-stack make --no-print-directory segment-stack SEGMENT_RESULTS=$SUBTRACT_SEGMENT_RESULTS TILE_RESULTS=$SUBTRACT_TILE_RESULTS SEGMENT_VIEWS=$PWD/build/dsp_segment/views_subtract TILE_VIEWS=$PWD/$SUBTRACT_TILE_VIEWS JOBS=2
     step segment-views-flat make --no-print-directory segment-views-flat SEGMENT_RESULTS=$SUBTRACT_SEGMENT_RESULTS TILE_RESULTS=$SUBTRACT_TILE_RESULTS SEGMENT_VIEWS=$PWD/build/dsp_segment/views_subtract TILE_VIEWS=$PWD/$SUBTRACT_TILE_VIEWS JOBS=2
