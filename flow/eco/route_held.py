@@ -4,7 +4,6 @@ import sys
 import odb
 from openroad import Design, Tech
 
-WIRE_CODE_MASK = 0x1F  # opcode bits of the OpenDB wire codec
 
 
 def setting(name, default=None):
@@ -44,11 +43,56 @@ def wire_layers(wire):
             layers += [via.getBottomLayer(), via.getTopLayer()]
 
 
-def wire_codes(net):
+# Shapes of a wire: segments with the DEF default extension of half the
+# width unless the point gives its own, vias at their points, and patch
+# rectangles beside the point before them.
+def wire_shapes(net):
     wire = net.getWire()
     if wire is None:
         return None
-    return [(wire.getOpcode(index) & WIRE_CODE_MASK, wire.getData(index)) for index in range(wire.length())]
+    shapes = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = None
+    width = 0
+    point = None
+    virtual = False
+    while True:
+        code = decoder.next()
+        if code == decoder.END_DECODE:
+            break
+        if code in (decoder.PATH, decoder.JUNCTION, decoder.SHORT, decoder.VWIRE):
+            layer = decoder.getLayer()
+            width = layer.getWidth()
+            point = None
+            virtual = code == decoder.VWIRE
+        elif code == decoder.RULE:
+            width = decoder.getRule().getWidth()
+        elif code in (decoder.POINT, decoder.POINT_EXT):
+            if code == decoder.POINT:
+                x, y = decoder.getPoint()
+                extension = width // 2
+            else:
+                x, y, extension = decoder.getPoint_ext()
+            if point is not None and not virtual and (x, y) != point[:2]:
+                (x1, y1, e1), (x2, y2, e2) = sorted([point, (x, y, extension)])
+                half = width // 2
+                if y1 == y2:
+                    shapes.append((layer.getName(), x1 - e1, y1 - half, x2 + e2, y1 + half))
+                else:
+                    shapes.append((layer.getName(), x1 - half, y1 - e1, x1 + half, y2 + e2))
+            point = (x, y, extension)
+        elif code in (decoder.TECH_VIA, decoder.VIA):
+            via = decoder.getTechVia() if code == decoder.TECH_VIA else decoder.getVia()
+            shapes.append(("via " + via.getName(), point[0], point[1], point[0], point[1]))
+            bottom, top = via.getBottomLayer(), via.getTopLayer()
+            layer = top if bottom.getName() == layer.getName() else bottom
+            width = layer.getWidth()
+            point = (point[0], point[1], width // 2)
+        elif code == decoder.RECT:
+            dx1, dy1, dx2, dy2 = patch_offsets(wire, decoder.getJunctionId())
+            shapes.append((layer.getName(), point[0] + dx1, point[1] + dy1, point[0] + dx2, point[1] + dy2))
+    return sorted(shapes)
 
 
 # The wire codec keeps a patch rectangle as its code and three operands after
@@ -157,7 +201,7 @@ def main():
         sys.exit(f"metal ECO routing: ECO_ROUTE_END_ITERATION {end_iteration} would let the router rip up held nets")
     print(f"Metal ECO routing: {len(touched)} nets to route on {bottom} to {top}, {len(held)} nets held", flush=True)
 
-    before = {net.getName(): wire_codes(net) for net in block.getNets()
+    before = {net.getName(): wire_shapes(net) for net in block.getNets()
               if net.getName() not in touched and net.getWire() is not None}
 
     # ROUTE
@@ -196,9 +240,10 @@ def main():
     if unrouted:
         sys.exit(f"metal ECO routing: {len(unrouted)} touched nets have no wires after routing: {unrouted[:5]}")
 
-    # The router's write-back drops flags such as TAPER, so the held nets are
-    # compared by their codes without flags and their operands.
-    moved = [name for name, codes in before.items() if wire_codes(block.findNet(name)) != codes]
+    # The router writes back every net, and the clock nets with a non-default
+    # rule lose the TAPER flags of their pin stubs there, so the held nets are
+    # compared by their shapes.
+    moved = [name for name, shapes in before.items() if wire_shapes(block.findNet(name)) != shapes]
     if moved:
         sys.exit(f"metal ECO routing: the router changed {len(moved)} held nets: {moved[:5]}")
     print(f"Metal ECO routing: {len(before)} held nets keep their wires", flush=True)
