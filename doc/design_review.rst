@@ -12,7 +12,11 @@ O1 to O6 from a review of the reduced outline (1.992 um channels, a
 F1 to F4 from a reading of the records of release 1.1, P1 to P4 from a
 review of the power changes of release 1.2 (the tile's clock tree and
 insertion share, the slice's pass chain and addend), and G1 to G4 from a
-reading of the records of release 1.2.1.
+reading of the records of release 1.2.1. CS1 to CS4 come from a review of the
+cascade subtract change of release 1.4 by a reviewer who read the
+requirements, the plan and the interface's slice, cascade and FP sections
+and the specification's spare-cell section, and H1 to H4 from a reading of
+the records of release 1.3.1.
 
 Every fix is part of :doc:`specification` or :doc:`interface`. A finding is
 open until the run that covers it has passed. Testbench runs are named by
@@ -408,3 +412,107 @@ their ``+test`` argument. A cover that does not exist yet is marked planned.
      - ``tests/test_cell_classes.py`` (fails on the old rules); the power
        table of release 1.3
      - closed: port buffers and spare cells in their own rows of the power tables of ``681e192``
+   * - CS1
+     - Code 3 of ``addend`` was documented as a second name for code 2, so an
+       FP adder tree configured with mode 0x0D returns A x B + c on release
+       1.3.1 and A x B - c on 1.4, and no register told the two apart (ID is
+       fully used).
+     - high
+     - The interface states the incompatible change (section "Changes
+       between releases"), and a read-only REVISION register at 0x01, an
+       unlisted address up to 1.3.1, reads 1 from 1.4. It is made on the
+       segment's spares by the register file, so the segment's change is
+       metal-only too and its ``[frozen]`` leaves out ``netlist``.
+     - ``regport``, ``main_reset``, ``fabric_reset`` and ``resets_together``
+       of the patched bench; the frozen figures of ``dsp_segment-subtract``
+     - see run record "Release 1.4"
+   * - CS2
+     - A group holds one NAND2, NOR2, AOI21 and XOR2, so the group that a
+       change uses is no longer complete, and registers on the far side of
+       its cluster can be 20 to 25 um from the next complete group.
+     - medium
+     - The rule counts each kind on its own, with the used cells listed per
+       release in ``flow/<level>/spares_used.txt``, and the change's groups
+       are chosen by coverage with those cells removed (:doc:`specification`,
+       section "Spare cells"). In slice 0 the nearest group, ``s0_4``, would
+       have left a clock gate 22.7 um from a free NAND2, so ``s0_5`` is used.
+     - ``make tile-subtract-spares`` and ``make segment-subtract-spares``
+       (each fails without the release's used cells)
+     - see run record "Release 1.4"
+   * - CS3
+     - Old tests with new expectations reach the new gate by chance only. A
+       mutant that drops ``casc_in_valid`` from the gate changes the result
+       only for a negative zero product with an invalid word (0x80000000
+       against 0x00000000).
+     - medium
+     - Directed code-3 cases in existing runs: zero signs with valid and
+       invalid words, inf - inf, NaN, mode switches between 2 and 3, ``pass``
+       1, integer code 3 with bit 31 set, an accumulate restart and chains
+       across tiles and abutted segments. Three planted mistakes are
+       ``[[fault]]`` entries of both change configurations.
+     - ``fp_arith``, ``int_mac``, ``fp_mac``, ``cascade`` and ``regport`` of
+       the patched bench; ``faults`` of ``dsp_tile-subtract`` and
+       ``dsp_segment-subtract``
+     - see run record "Release 1.4"
+   * - CS4
+     - A frozen start that is only a rebuild cannot catch a base that
+       differs from the released one, for example after a tool changed its
+       mapping or placement; ``frozen`` would pass against the rebuild.
+     - medium
+     - ``doc/release_databases.csv`` records each release's database
+       checksums and tool versions and fingerprint, and the change stops
+       unless the rebuild matches (``scripts/release_base.py check``).
+     - the check on the rehearsal's database (fails on the checksum); the
+       match of both levels' rebuilds in ``make signoff``
+     - see run record "Release 1.4"
+   * - H1
+     - The segment's routed database differed between the two clean runs of
+       release 1.3 from detailed routing on, and release 1.3.1's was built
+       once, so the base of a metal-only change might not be the released
+       database.
+     - medium
+     - A second build of release 1.3.1's segment matched ``d407c481`` at
+       every stage. The first build of 1.3 is gone, so its cause stays
+       unconfirmed; the likeliest is the order of access points of cell
+       types that the slew ECO brings in, seen in release 1.1. The base
+       check (CS4) stops a change on any such difference.
+     - a rebuild of ``46a07cb``'s segment; the base check of ``make signoff``
+     - see run record "Release 1.4"
+   * - H2
+     - The rehearsals rerouted 90 (tile) and 49 (segment) nets that their
+       lists did not touch, and the segment's changed M7 on the clock
+       trunk's branches.
+     - medium
+     - The router's reload of a routed database loses the TAPER flags of
+       the clock nets' pin stubs, which raises fixed markers and rewrites
+       those nets; later passes repair the markers by ripping up clock nets.
+       The stage now routes the touched nets in a session of their own,
+       stops after pass 2, which rips up no routed net, and copies only the
+       touched nets' wires back.
+     - the frozen figures of both change configurations
+     - see run record "Release 1.4"
+   * - H3
+     - No script signed off a commit's tile before the segment's change was
+       signed off, so that sign-off failed ``levels`` and ``record`` in
+       release 1.3.1.
+     - medium
+     - ``make signoff`` runs the tile's change, its sign-off and its views
+       before the segment's change, whose configuration names the changed
+       tile's run under ``[[macro]]``.
+     - ``make signoff`` of the release 1.4 commit
+     - see run record "Release 1.4"
+   * - H4
+     - The README's setup figure for the segment stayed 1.2 ps under
+       release 1.2.1's without a stated reason.
+     - low
+     - The worst setup path moved from the fabric reset synchronizer into
+       the feeders (+12.9 ps in 1.2.1) to ``fab_a_valid`` into the feeders'
+       counters (+11.7 ps from 1.3 on), whose paths had +17.2 ps in 1.2.1.
+       Release 1.3 placed spare groups among the feeders' registers and
+       changed the segment's hold ECO; which of the two took the 5 ps was
+       not traced. A metal-only change moves no cell, so release 1.4 keeps
+       the margin, and recovering it needs a placement change in a later
+       release.
+     - the worst-path tables of releases 1.2.1, 1.3.1 and 1.4
+     - stated; not recovered
+

@@ -16,15 +16,16 @@ odb = "build/dsp_tile/results/asap7/dsp_tile/$variant/6_final.odb"
 gds = "build/dsp_tile/results/asap7/dsp_tile/$variant/6_final.gds"
 
 # METAL-ONLY CHANGE
-# The stage routes the touched nets on M2 to M4 and lands its V1 vias on the
-# cells' M1 pins, whose enclosures change M1 too. Every other net is held, and
-# the layers from V4 up are held. The netlist and logic items are left out
+# The stage guides the touched nets on M2 to M4, and the detailed router takes
+# ten of them up to M6 on the way. Its V1 vias land on the cells' M1 pins,
+# whose enclosures change M1 too. Every other net is held, and the layers from
+# V6 up. The netlist and logic items are left out
 # because the change adds gates on purpose; equiv and rtl judge it against the
 # patched RTL instead.
 [frozen]
 start = "$start/6_final.odb"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
 [[goal]]
 figure = "cells_added"
