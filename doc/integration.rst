@@ -515,8 +515,38 @@ A receiving team makes a change as follows:
 4. Frozen's figures (cells added, removed, resized and moved, nets rerouted)
    and the masks that changed go with the change.
 
-``make signoff`` rehearses one change on each level (run records "Release
-1.3" and "Release 1.3.1"): in each slice of the tile the addend selection's bit 63, which carries
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is the first functional change made this way: the cascade
+subtract of FP ``addend`` code 3 in every slice, and the REVISION register
+(:doc:`interface`, section "Changes between releases"). A team that holds
+release 1.3.1 takes from 1.4:
+
+- the segment's GDS, which contains the changed tile, its netlist, SPEF,
+  Liberty models at SS, TT and FF and its SDCs, from ``make
+  handoff-subtract`` (``build/handoff_subtract``);
+- the LEF, pins and abutment of release 1.3.1, which do not change;
+- new masks for the metal and via layers that the change routes: in the
+  tile M1 to M6 and V1 to V5, in the segment M1 to M4 and V1 to V3. Every
+  other layer, the base layers among them, is release 1.3.1's.
+
+The change is incompatible for any configuration that wrote code 3 in FP
+mode, which added the cascade word up to release 1.3.1 and subtracts it from
+1.4. Software that needs the sum writes code 2. It tells the releases apart
+by reading REVISION at 0x01, which reads 0 up to 1.3.1 and 1 from 1.4.
+
+``make signoff`` builds release 1.3.1's databases, stops unless they match
+``doc/release_databases.csv``, makes the tile's change and signs it off
+(``signoff/dsp_tile_subtract.toml``), writes the changed tile's views
+(``build/dsp_tile/views_subtract``), and then makes and signs off the
+segment's change with those views (``signoff/dsp_segment_subtract.toml``),
+whose ``[[macro]]`` names the changed tile's sign-off run.
+
+The rehearsals of releases 1.3 and 1.3.1 (``make tile-eco``, ``make
+segment-eco``) stay runnable but no longer run in ``make signoff``. They
+rehearse one change on each level (run records "Release 1.3" and "Release
+1.3.1"): in each slice of the tile the addend selection's bit 63, which carries
 the cascade word's sign, to ``m3_addend[63]`` through a spare buffer (slice
 0) and a spare inverter pair (slice 1), and in the segment the register
 file's ``command_addr[7]``, a tile-select decode input, through a spare
