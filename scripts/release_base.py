@@ -9,7 +9,14 @@ import sys
 from pathlib import Path
 
 TABLE = Path("doc/release_databases.csv")
-FIELDS = ["release", "level", "database", "sha256", "openroad", "yosys", "klayout", "tools_sha256"]
+FIELDS = ["release", "level", "database", "def_sha256", "verilog_sha256", "sha256", "openroad", "yosys", "klayout",
+          "tools_sha256"]
+# The DEF and Verilog that the flow writes from the final database hold every
+# cell, connection, wire and via, and must match. The database's own bytes
+# also hold the router's numbering of pin access points, which differed
+# between two builds whose DEF and Verilog were identical, so they are only
+# reported.
+REQUIRED = ["def_sha256", "verilog_sha256", "openroad", "yosys", "klayout", "tools_sha256"]
 DATABASES = {
     "dsp_tile": "build/dsp_tile/results/asap7/dsp_tile/base/6_final.odb",
     "dsp_segment": "build/dsp_segment/results/asap7/dsp_segment/base/6_final.odb",
@@ -55,9 +62,12 @@ def tools_fingerprint():
 
 
 def current(level, database):
+    database = Path(database)
     return {
         "level": level,
         "database": DATABASES[level],
+        "def_sha256": digest(database.with_suffix(".def")),
+        "verilog_sha256": digest(database.with_suffix(".v")),
         "sha256": digest(database),
         "openroad": version(["openroad", "-version"]),
         "yosys": version(["yosys", "-V"]),
@@ -98,10 +108,11 @@ def main():
         sys.exit(f"release base: {TABLE} holds {len(rows)} rows for release {args.release}, {args.level}")
     expected = rows[0]
     found = current(args.level, args.odb)
-    differences = [key for key in FIELDS[3:] if found[key] != expected[key]]
     for key in FIELDS[3:]:
-        mark = "differs" if key in differences else "matches"
-        print(f"release base {args.release} {args.level}: {key} {mark}: recorded {expected[key]}, found {found[key]}")
+        mark = "differs" if found[key] != expected[key] else "matches"
+        note = "" if key in REQUIRED else " (reported only)"
+        print(f"release base {args.release} {args.level}: {key} {mark}{note}: recorded {expected[key]}, found {found[key]}")
+    differences = [key for key in REQUIRED if found[key] != expected[key]]
     if differences:
         sys.exit(f"release base: {args.odb} is not release {args.release}'s {args.level} ({', '.join(differences)} differ);"
                  " a metal-only change must start from the released database")

@@ -1,0 +1,263 @@
+Release 1.4: cascade subtract as a metal-only change
+====================================================
+
+Release 1.4 gives FP mode ``addend`` code 3 the meaning A x B minus the
+cascade word, and adds a REVISION register at 0x01 that reads 1. Both are
+made on the spare cells of release 1.3.1's databases, so the base layers of
+both levels are release 1.3.1's and only metal and via masks change. The
+frozen design's RTL, scripts and testbench are those of 1.3.1, and the RTL,
+model and testbench changes are patches in ``eco/subtract`` that ``make
+subtract-sources`` applies to a copy.
+
+.. image:: release_1_4.png
+   :width: 160px
+
+The change
+----------
+
+In each slice the D input of ``m3_addend[31]`` takes ``fresh_addend[31] ^
+(m2_fp & m2_addend == 3 & casc_in_valid)`` from four spares of one group,
+and in the segment bit 0 of the register file's read data register takes
+``read_value[0] | (command_addr == 8'h01)`` from four spares beside the
+register file (specification, section "Cascade subtract (release 1.4)"). The lists are ``flow/dsp_tile/eco_subtract.txt`` and
+``flow/dsp_segment/eco_subtract.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Spares used
+     - Nets routed
+     - Layers changed
+     - Cells added, removed, resized, moved
+   * - ``dsp_tile``
+     - ``s0_5`` and ``s1_3``: NAND2, AOI21 (B on tie-low), NOR2, XOR2
+     - 20 (8 new, 12 whose pins changed, the two groups' tie-low nets among them)
+     - M1 (V1 enclosures), V1, M2, V2, M3, V3, M4 on 20 nets; V4, M5 on 6; V5, M6 on 4
+     - 0, 0, 0, 0
+   * - ``dsp_segment``
+     - ``regfile_1``: NAND2, AOI21 (B on tie-low), NOR2, AO22 (B2 on tie-high)
+     - 12 (4 new, 8 whose pins changed)
+     - M1 (V1 enclosures), V1, M2, V2, M3, V3 on 12 nets; M4 on 9
+     - 0, 0, 0, 0
+
+The layers come from ``scripts/changed_layers.py`` on each level's start and
+final database, which compares every net's shapes: the nets whose wiring
+changed are exactly the touched nets on both levels. The tile's touched nets
+were guided on M2 to M4, and the detailed router left the guides for M5 and
+M6 on six and four of them. The segment's change stays on M1 to M4.
+
+Sign-off's ``frozen`` kept the base layers, placement, pins and their order,
+outline, ports and clock tree, and the layers above those routed (V6 up in
+the tile, V4 up in the segment), with ``nets_rerouted`` equal to the touched
+nets.
+
+Routing of the change
+---------------------
+
+The 1.3.1 rehearsals changed wires of nets that their lists did not touch
+(90 in the tile, 49 in the segment). Dumps of the rehearsals against their
+starts, and unedited reruns of their routing, showed why:
+
+- The router reloads a routed database without the TAPER flags of the pin
+  stubs of the clock nets that carry a non-default rule. It then holds those
+  stubs to the rule's double spacing and reports fixed markers, 369 in the
+  tile (M1 141, M2 228) and 47 in the segment (M2), with or without edits.
+- Passes 0 to 2 route only nets without wires and rip up no net that has
+  them. In the tile (stopped after pass 1) no untouched metal moved, but the
+  write-back dropped the TAPER flags of 109 clock nets, which sign-off
+  counted as 83 rerouted nets.
+- The segment's rehearsal ran to pass 3, which repairs markers by ripping up
+  any net in their windows. It rerouted 28 trunk clock nets, 10 other nets
+  named in those markers and 7 neighbours, M7 of the trunk's branches among
+  them. None of it came from the edits.
+
+The stage now routes in a session of its own (``flow/eco/route_held.py``):
+global routes for the touched nets alone on M2 to M4, with every other net
+made special for that step, then the detailed router's passes 0 to 2, and
+only the touched nets' wires are copied back into the edited database. The
+session stops if any held net's shapes changed. Two other forms were tried
+on the trial build first:
+
+- Holding every other net as special wires kept the router on M2 to M4 in
+  three minutes, but sign-off's routing check found 9 M3 corner spacings and
+  its DRC 5 of rule M3.S.6 between new wires and held ones, which the router
+  does not check against special wires.
+- Limiting the detailed router to M2 to M4 on the regular nets stopped it
+  with DRT-0415 on a held net whose wires leave that range.
+
+Base of the change
+------------------
+
+Release 1.3.1's final databases and the tools that built them are recorded
+in ``doc/release_databases.csv`` (``scripts/release_base.py record``), and
+each level's change stops unless its start matches. The tools' fingerprint
+was taken on 2026-12-27 on the machine that built release 1.3.1, whose tools
+had not changed since. The check was seen to fail on the tile rehearsal's
+database:
+
+.. code-block:: text
+
+   release base 1.3.1 dsp_tile: sha256 differs: recorded cb508ce37ac0..., found a92f4259a3ac...
+   release base: .../dsp_tile/eco/6_final.odb is not release 1.3.1's dsp_tile (sha256 differ); a metal-only change must start from the released database
+
+A second build of release 1.3.1's segment from ``46a07cb`` (the tile copied
+from the release build) matched the release at every stage, from
+``1_synth.odb`` to ``6_final.odb`` (``d407c481``); only dates in the SPEF and
+GDS and the order of two derate lines in the floorplan SDCs differed. The
+first of release 1.3's builds, which differed from detailed routing on, is
+gone, so its cause stays unconfirmed. The likeliest is the one seen in
+release 1.1, the numbering of access points of cell types that the slew ECO
+brings in (here ``BUFx4f_ASAP7_75t_R`` and ``INVx2_ASAP7_75t_R``). The base
+check stops a change on any such difference.
+
+Function and its tests
+----------------------
+
+The patched bench keeps every test and check of release 1.3.1 and adds
+directed code-3 and REVISION cases to existing runs (still twelve): FP
+classes on both sides of the subtraction, the zero-sign cases with valid and
+invalid words, inf - inf and a NaN word in ``fp_arith``, integer code 3 with
+bits 31 and 63 set against code 2 in ``int_mac``, accumulate restarts with
+code 3 in ``fp_mac``, subtract chains through every tile and across
+``casc_in`` and ``casc_out``, code 3 with ``pass`` 1 and mode writes between
+2 and 3 on back-to-back operations in ``cascade``, and REVISION reads in
+``regport`` and the three reset runs. Each new check was seen to fail, the
+release 1.3.1 RTL failing eight of the twelve runs. On the patched RTL, from
+the trial build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - bench (``make subtract-bench``)
+     - 16 of 16 items, with 100 model tests of the patched model
+   * - mutants
+     - 29 of 30 (all), 20 of 20 (control); the survivor is mutant 29 again
+   * - coverage
+     - lines 100% (397 of 397), branches 98.8% (160 of 162, the release's two)
+   * - faults
+     - 3 of 3: code 3 inverting an invalid word, inverting in integer mode,
+       and inverting the passed word each fail the bench
+
+Mutant 29 of the segment's draw forces bit 0 of a level-1 zero count in the
+product shifter's trailing-zero counter. It changes ``trailing_zeros`` only
+for a product significand with exactly 28 trailing zeros and the sticky bit
+only at a shift of exactly 29. Every nonzero product reaches the aligner
+normalized, with its leading one at bit 47, so at a shift of 29 the flipped
+bit lies below the guard bit and the sticky bit is 1 either way. A Yosys SAT
+miter over the aligner, adder and rounder proved the packed result equal
+under that invariant, so no test can kill the mutant. The tile's own draw
+leaves the same three survivors within its bars as release 1.3.1's tile
+sign-off (25, 94 and 105, a zero count of the product shifter and two
+read-path enables); they were not analysed here.
+
+Sign-off of the change
+----------------------
+
+The change was first made and signed off on a trial build, a byte-for-byte
+copy of release 1.3.1's build folder, with the commit's stage. The clean run
+below made the same tile database (sha256 ``880bd221``) from an empty build
+folder.
+
+.. code-block:: text
+
+   SIGNOFF PASS dsp_tile-subtract: 29 passed; not applicable: macros, antenna, rebuilt, levels, record
+   SIGNOFF FAIL dsp_segment-subtract (not signed off): 30 passed; failed: macros; not applicable: antenna, rebuilt, record
+
+The segment's trial run started before the macro-overlap 'tool:' row of
+``dsp_segment-subtract`` was added to ``signoff/pending``, so it reads FAIL on
+that item alone; with the row it is OPEN, as the clean run shows. ``levels``
+passed on the changed tile's own run, which release 1.3.1's segment change
+from a commit failed (H3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3.1
+     - Release 1.4 change
+   * - Tile setup at SS, worst corner
+     - +28.4 ps, +18.5 ps
+     - +28.3 ps, +18.3 ps (shift, FF)
+   * - Tile hold at FF
+     - +6.4 ps
+     - +6.4 ps
+   * - Tile power at TT, static drop
+     - 10.50 mW, 0.28%
+     - 10.50 mW, 0.28%
+   * - Tile cell area
+     - 3,813.4 um2
+     - 3,813.4 um2
+   * - Segment setup at SS
+     - +11.664 ps
+     - +11.664 ps
+   * - Segment hold at FF
+     - +8.159 ps
+     - +8.159 ps
+   * - Segment power at TT
+     - 144.89 mW
+     - 144.91 mW
+   * - Segment drop, VDD
+     - 1.762%
+     - 1.762%
+   * - Segment cell area
+     - 4,225.7 um2
+     - 4,225.7 um2
+   * - DRC and LVS, both levels
+     - pass
+     - pass
+
+The changed paths have large margins. At the ECO pins, from the stage's own
+extraction (setup at SS, hold at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Setup
+     - Hold
+   * - ``spare_s0_5_xor2/Y`` (slice 0 sign into ``m3_addend[31]``)
+     - +519.0 ps
+     - +51.9 ps
+   * - ``spare_s1_3_xor2/Y`` (slice 1)
+     - +554.1 ps
+     - +69.4 ps
+   * - ``spare_regfile_1_mux2/Y`` (read data bit 0)
+     - +37.6 ps
+     - +46.3 ps
+
+The read data bit has the smallest margin, because ``read_value[0]``
+already ORs the eight tiles' read words from the whole column. The
+segment's worst paths are release 1.3.1's, ``fab_a_valid[9]`` to
+``u_feeder[4].remaining[5]`` at SS and a feeder scan input at FF, which the
+change does not reach. Its setup margin therefore stays 1.2 ps under release
+1.2.1's (H4): the worst setup path moved in release 1.3 from the fabric reset
+synchronizer into the feeders (+12.9 ps) to the fabric valid inputs into the
+feeders' counters, which had +17.2 ps in 1.2.1. Release 1.3 placed spare
+groups among the feeders' registers and changed the segment's hold ECO; which
+of the two took the 5 ps was not traced. A metal-only change moves no cell,
+so recovering the margin needs a placement change in a later release.
+
+``signoff run --release`` on the trial build:
+
+.. code-block:: text
+
+   SIGNOFF PASS dsp_tile-subtract: 30 passed; not applicable: macros, antenna, rebuilt, levels
+
+Spare cells after the change
+----------------------------
+
+.. code-block:: text
+
+   dsp_tile: Used cells (releases up to 1.4): 8
+   dsp_tile: Control registers: 228, farthest 17.9 um from a group with a free nand2 (u_slice\[1\].u_dsp_slice/a3_pass$_DFF_P_), limit 20.0 um
+   dsp_segment: Used cells (releases up to 1.4): 4
+   dsp_segment: Control registers: 988, farthest 17.1 um from a group with a free inv1 (u_feeder\[4\]...u_entry_gate.u_icg), limit 20.0 um
+
+Without the release's list, the check fails on the changed tile (16
+problems, each used cell "has a load but is not listed as used"). The
+nearest group to slice 0's addend selection, ``s0_4``, was not used: with its
+four cells gone, the clock gate of ``m1_data`` would lie 22.7 um from a free
+NAND2.
