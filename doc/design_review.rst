@@ -459,9 +459,10 @@ their ``+test`` argument. A cover that does not exist yet is marked planned.
        differs from the released one, for example after a tool changed its
        mapping or placement; ``frozen`` would pass against the rebuild.
      - medium
-     - ``doc/release_databases.csv`` records each release's database
-       checksums and tool versions and fingerprint, and the change stops
-       unless the rebuild matches (``scripts/release_base.py check``).
+     - ``doc/release_databases.csv`` records the checksums of each
+       release's final database and of the DEF and Verilog written from it,
+       with the tool versions and fingerprint, and the change stops unless
+       the DEF, Verilog and tools match (``scripts/release_base.py check``).
      - the check on the rehearsal's database (fails on the checksum); the
        match of both levels' rebuilds in ``make signoff``
      - see run record "Release 1.4"
@@ -471,13 +472,16 @@ their ``+test`` argument. A cover that does not exist yet is marked planned.
        once, so the base of a metal-only change might not be the released
        database.
      - medium
-     - A second build of release 1.3.1's segment matched ``d407c481`` at
-       every stage. The first build of 1.3 is gone, so its cause stays
-       unconfirmed; the likeliest is the order of access points of cell
-       types that the slew ECO brings in, seen in release 1.1. The base
-       check (CS4) stops a change on any such difference.
-     - a rebuild of ``46a07cb``'s segment; the base check of ``make signoff``
-     - see run record "Release 1.4"
+     - Of two more builds of release 1.3.1's segment, one matched
+       ``d407c481`` at every stage and the other gave other bytes from
+       detailed routing on, with identical DEF, Verilog and wiring. The
+       databases differ only in the numbering of the access points of
+       ``BUFx4f_ASAP7_75t_R``, which only the slew ECO brings in. The base
+       check (CS4) compares the DEF and Verilog and reports the database's
+       bytes.
+     - two rebuilds of ``46a07cb``'s segment, compared by
+       ``scripts/dump_database.py`` with and without ids
+     - closed: cause found, see run record "Release 1.4"
    * - H2
      - The rehearsals rerouted 90 (tile) and 49 (segment) nets that their
        lists did not touch, and the segment's changed M7 on the clock

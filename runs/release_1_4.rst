@@ -101,15 +101,32 @@ database:
    release base 1.3.1 dsp_tile: sha256 differs: recorded cb508ce37ac0..., found a92f4259a3ac...
    release base: .../dsp_tile/eco/6_final.odb is not release 1.3.1's dsp_tile (sha256 differ); a metal-only change must start from the released database
 
-A second build of release 1.3.1's segment from ``46a07cb`` (the tile copied
-from the release build) matched the release at every stage, from
-``1_synth.odb`` to ``6_final.odb`` (``d407c481``); only dates in the SPEF and
-GDS and the order of two derate lines in the floorplan SDCs differed. The
-first of release 1.3's builds, which differed from detailed routing on, is
-gone, so its cause stays unconfirmed. The likeliest is the one seen in
-release 1.1, the numbering of access points of cell types that the slew ECO
-brings in (here ``BUFx4f_ASAP7_75t_R`` and ``INVx2_ASAP7_75t_R``). The base
-check stops a change on any such difference.
+Two more builds of release 1.3.1's segment were made. One, from ``46a07cb``
+with the tile copied from the release build, matched the release at every
+stage, from ``1_synth.odb`` to ``6_final.odb`` (``d407c481``); only dates in
+the SPEF and GDS and the order of two derate lines in the floorplan SDCs
+differed. The other, the clean run below, matched up to global routing and
+then gave other database bytes (``a764294c``), as the first build of release
+1.3 did, and the base check stopped the segment's change:
+
+.. code-block:: text
+
+   release base 1.3.1 dsp_segment: sha256 differs: recorded d407c4814a58..., found a764294c3e0d...
+   release base: build/dsp_segment/results/asap7/dsp_segment/base/6_final.odb is not release 1.3.1's dsp_segment (sha256 differ); a metal-only change must start from the released database
+
+The two databases are the same design. Their ``6_final.def`` and
+``6_final.v`` are identical, ``scripts/changed_layers.py`` finds no net whose
+shapes differ, and ``scripts/dump_database.py`` writes identical text for
+both (2,180,088 lines). With ``--ids`` the dumps differ in 67 lines, all in
+the numbering of the pin access points of ``BUFx4f_ASAP7_75t_R``, a cell
+type that only the slew ECO brings into the segment, and in its instances'
+references to them. The points and each pin's preferred point are equal. This is the cause of the byte differences from detailed routing
+on, which the router's incremental pass numbers in an order that varies from
+run to run, as in release 1.1.
+
+The base check therefore requires the DEF and Verilog written from the
+database, the tool versions and the tools' fingerprint to match, and reports
+the database's own checksum. The frozen design's scripts are unchanged.
 
 Function and its tests
 ----------------------
