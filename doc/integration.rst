@@ -9,11 +9,13 @@ ports and registers are specified in :doc:`interface`, and the derivation of
 its outline in :doc:`specification`, section "Segment outline".
 
 The segment has not signed off: sign-off's macro-overlap item stays open on
-a 'tool:' row, and every other item passes. The release to take is 1.3.1,
-whose views come from the final database (sha256 ``d407c481``) of the clean
-run at ``46a07cb`` (run record "Release 1.3.1: segment hold ECO in
-passes"). Figures below name the release that gave them, and the items that
-are still open are listed at the end of these notes.
+a 'tool:' row, and every other item passes. The release to take is 1.4, a
+metal-only change of release 1.3.1 (section "Release 1.4" below), whose
+hand-off comes from ``make handoff-subtract`` of the clean run of its commit
+(run record "Release 1.4"). Release 1.3.1's views came from the final
+database of the clean run at ``46a07cb``. Figures below name the release
+that gave them, and the items that are still open are listed at the end of
+these notes.
 
 Hand-off folder
 ---------------

@@ -407,3 +407,16 @@ figure.
      - tile and segment byte for byte release 1.3's databases after two
        fixes to the stage; segment sign-off FAIL on ``levels`` and
        ``record`` (no sign-off run of the clone's tile), ``frozen`` pass
+   * - :doc:`release_1_4` cascade subtract, trial build (copy of release
+       1.3.1's build)
+     - both
+     - metal-only change on the spares, sign-off of both changes
+     - +11.7 (segment), +18.3 (tile)
+     - 0
+     - +8.2 (segment), +6.4 (tile)
+     - 0
+     - none beyond a stock block's
+     - tile SIGNOFF PASS (29, and 30 with ``--release``), segment FAIL on
+       the macro-overlap item alone (its pending row came after the run
+       started); 0 cells changed, 20 and 12 nets rerouted, all touched;
+       144.91 mW, VDD 1.762%

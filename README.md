@@ -10,36 +10,36 @@ request/acknowledge register port on the fabric clock. The fabric stacks the
 segment up every DSP column, and the cascade runs from one abutted segment
 to the next.
 
-![Routed segment](runs/release_1_3_1.png)
+![Routed segment](runs/release_1_4.png)
 
 The routed segment (124.8 x 615.9 um, tiles to the east of the strip,
-buffer SRAMs on the west edge), run record `runs/release_1_3_1.rst`.
+buffer SRAMs on the west edge), run record `runs/release_1_4.rst`.
 
-**Status.** The release to take is 1.3.1 (commit `46a07cb`,
-runs/release_1_3_1.rst). `make signoff` from a clean checkout of that
-commit ran in one pass in 2 h 56 min: the tile gave SIGNOFF PASS, the
-segment SIGNOFF OPEN on the macro-overlap 'tool:' row alone, every project
-script passed (the phase sweep among them), and both metal-only rehearsals
-were signed off with `frozen` passing (tile SIGNOFF PASS, segment OPEN on
-the same row). The segment gives 144.9 mW at TT, +11.7 ps setup at SS,
-+8.2 ps hold at FF and a static drop of 1.76% on VDD and 1.67% on VSS at the
-worst phase of each rail, DRC and LVS clean. The segment is not signed off
+**Status.** The release to take is 1.4 (runs/release_1_4.rst). It changes
+FP mode `addend` code 3 to subtract the cascade word and adds a REVISION
+register at 0x01 that reads 1, both on the spare cells of release 1.3.1's
+databases, so only metal and via masks change (tile M1 to M6, segment M1 to
+M4). The change is incompatible for configurations that wrote code 3 in FP
+mode (doc/interface.rst, section "Changes between releases"). `make
+signoff` builds release 1.3.1's databases, stops unless their DEF, Verilog
+and tools match `doc/release_databases.csv`, makes and signs off the tile's
+change, writes its views and then makes and signs off the segment's change.
+The tile's change gave SIGNOFF PASS (also with `--release`), and the
+segment's SIGNOFF OPEN on the macro-overlap 'tool:' row alone, with
+`frozen` passing on both: no cell added, removed, resized or moved, and only
+the touched nets rerouted (20 in the tile, 12 in the segment). The segment
+gives 144.9 mW at TT, +11.7 ps setup at SS, +8.2 ps hold at FF and 1.76% of
+static drop on VDD, as release 1.3.1 did. The segment is not signed off
 while the 'tool:' row stands, and `signoff run --release` fails on it.
 
-Release 1.3 added the drop at every phase of the bump array (M9 supply
-pairs at 5.12 um, the worst phase of each rail as sign-off's supply
-sources, found by `scripts/supply_phase_sweep.py`), spare cells at both
-levels (about 1% of each level's standard-cell area in fixed groups within
-20 um of every control register) and a scripted metal-only change stage
-(`make tile-eco`, `make segment-eco`). Its segment margins fell to +8.2 ps
-setup and +1.2 ps hold. Release 1.3.1 changes the segment's hold ECO, which
-now times the tiles' views as sign-off does, repeats its timing after each
-pass and removes a hold cell on a path near a setup miss where hold allows
-it, and runs fewer steps beside the segment's sign-off in `make signoff`.
-The setup margin is still 1.2 ps under release 1.2.1's (+12.9 ps). A
-metal-only change of the segment started from a release commit needs the
-stage and ECO configuration of main, since release 1.3.1's stopped on two
-faults that were fixed after it (runs/release_1_3_1.rst).
+Release 1.3.1 (`46a07cb`, runs/release_1_3_1.rst) is the base of 1.4 and
+stays buildable from its commit. Release 1.3 added the drop at every phase
+of the bump array, spare cells at both levels (about 1% of each level's
+standard-cell area in fixed groups within 20 um of every control register)
+and the scripted metal-only change stage. Release 1.3.1 changed the
+segment's hold ECO. The segment's setup margin is 1.2 ps under release
+1.2.1's (+12.9 ps), on the fabric-input paths into the feeders, which a
+metal-only change cannot move (runs/release_1_4.rst).
 
 Every release is named by commit in `doc/releases.csv`, and `make
 release-tags` makes the tags, which a clone does not hold. Release 1.3
@@ -54,24 +54,24 @@ values (`tests/formal`). Figures below name their run records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, tile | 1,111 ps | sign-off: +18.5 ps setup (worst corner, FF; +28.4 ps at SS), +6.4 ps hold at FF | runs/release_1_3_1.rst (clean run of the release commit) |
-| Main clock at SS, segment | 1,111 ps | sign-off: +11.7 ps setup, +8.2 ps hold (both modes, SS to FF); flat timing: +12.5 ps setup at SS, +6.5 ps hold at FF | runs/release_1_3_1.rst (clean run of the release commit) |
+| Main clock at SS, tile | 1,111 ps | sign-off of the changed tile: +18.3 ps setup (worst corner, FF; +28.3 ps at SS), +6.4 ps hold at FF | runs/release_1_4.rst (clean run of the release commit) |
+| Main clock at SS, segment | 1,111 ps | sign-off of the changed segment: +11.7 ps setup, +8.2 ps hold (both modes, SS to FF); flat timing: +13.4 ps setup at SS, +6.5 ps hold at FF | runs/release_1_4.rst (clean run of the release commit) |
 | Power at TT on the workload | segment at most 148 mW (10% below release 1.1) | segment 144.9 mW (164.4 mW in release 1.1); tile 10.50 mW (12.94 mW) | runs/release_1_3_1.rst (clean run of the release commit) |
 | FMA latency, operand registers to result port | at most 8 cycles | 7 cycles | doc/interface.rst, testbench |
 | Throughput | 16 FMA per cycle | 16.0 per cycle (`FIGURE fma_per_cycle`) | testbench run `workload` |
 | Tile utilization (core less notch) | 58% | 58.7%, spare cells included | runs/release_1_3_1.rst (clean run of the release commit) |
-| SLVT share | at most 28% | 13.1% of the whole macro (256,568 cells); tile 14.6% | runs/release_1_3_1.rst (clean run of the release commit) |
-| Spare cells | about 1% of each level's cell area, every control register within 20 um of a group | tile 18 groups, 37.5 um2 (0.99%), farthest register 13.8 um; segment 20 groups, 41.7 um2 (0.99%), 17.1 um | runs/release_1_3_1.rst (clean run of the release commit) |
+| SLVT share | at most 28% | 13.1% of the whole macro (256,568 cells); tile 14.6% | runs/release_1_4.rst (clean run of the release commit) |
+| Spare cells | about 1% of each level's cell area, every control register within 20 um of a group with each kind free | tile 18 groups, 37.5 um2 (0.99%), 8 cells used by release 1.4, farthest register 17.9 um; segment 20 groups, 41.7 um2 (0.99%), 4 used, 17.1 um | runs/release_1_4.rst (clean run of the release commit) |
 | Tile outline | about 4:3 | 100 x 75 um | runs/tile_outline.rst |
 | Segment outline | about 5:1, at most 82,130 um2 | 124.768 x 615.936 um (4.94), 76,849 um2 | runs/area_recovery.rst |
 | Channel between tiles | at most 10 um | 1.992 um (south margin 1.152 um, north 0.840 um) | runs/area_recovery.rst |
-| Clock insertion at SS | at most 600 ps | 566.8 ps, flat timing of the routed segment (tile pins 306.9 ps against the 320 ps share, tiles 260.0 ps against 270) | runs/release_1_3_1.rst (clean run of the release commit) |
-| Clock skew | within 100 ps | 60.1 ps at SS (clk, flat timing), 34.4 ps (fabric_clk); segment registers within 15.8 / 13.6 / 14.3 ps (SS, TT, FF) of the tiles' mean arrival | runs/release_1_3_1.rst (clean run of the release commit) |
-| Cascade flops | within 30 ps at every corner | flat timing of the segment 13.5 / 10.8 / 9.6 ps (SS, TT, FF); tile 7.5 / 5.5 / 4.5 ps | runs/release_1_3_1.rst (clean run of the release commit) |
+| Clock insertion at SS | at most 600 ps | 567.0 ps, flat timing of the routed segment (tile pins 306.9 ps against the 320 ps share, tiles 260.2 ps against 270) | runs/release_1_4.rst (clean run of the release commit) |
+| Clock skew | within 100 ps | 59.9 ps at SS (clk, flat timing), 34.4 ps (fabric_clk); segment registers within 15.7 / 13.6 / 14.4 ps (SS, TT, FF) of the tiles' mean arrival | runs/release_1_4.rst (clean run of the release commit) |
+| Cascade flops | within 30 ps at every corner | flat timing of the segment 13.5 / 10.8 / 9.6 ps (SS, TT, FF); tile 7.5 / 5.5 / 4.5 ps | runs/release_1_4.rst (clean run of the release commit) |
 | Static IR drop | at most 3% (1% tile, 2% segment), at every bump phase | tile 0.28%; segment VDD 1.76%, VSS 1.67%, each at its worst phase | runs/release_1_3_1.rst (clean run of the release commit) |
-| Liberty against flat timing | within 10 ps | segment models and tile views: every compared arc within 10 ps at SS, TT and FF | runs/release_1_3_1.rst (clean run of the release commit) |
-| Two-instance stack | setup and hold met at SS and FF | cascade setup +547.1 ps (SS), hold +114.9 ps (FF), on the segment's views | runs/release_1_3_1.rst (clean run of the release commit) |
-| Metal-only change | rehearsed on both levels, signed off with `frozen` | tile SIGNOFF PASS, segment OPEN on the macro-overlap row alone; 0 cells added, removed, resized or moved (90 and 49 nets rerouted) | runs/release_1_3_1.rst (clean run of the release commit) |
+| Liberty against flat timing | within 10 ps | changed segment's models and changed tile's views: every compared arc within 10 ps at SS, TT and FF | runs/release_1_4.rst (clean run of the release commit) |
+| Two-instance stack | setup and hold met at SS and FF | cascade setup +547.1 ps (SS), hold +114.9 ps (FF), on the changed segment's views | runs/release_1_4.rst (clean run of the release commit) |
+| Metal-only change | a functional change on the spares, signed off with `frozen` at every target | cascade subtract and REVISION: tile SIGNOFF PASS (and with `--release`), segment OPEN on the macro-overlap row alone; 0 cells added, removed, resized or moved; only the touched nets rerouted (20 and 12) | runs/release_1_4.rst (clean run of the release commit) |
 
 ## Layout of the repository
 
@@ -83,7 +83,10 @@ values (`tests/formal`). Figures below name their run records.
   and the formal check of the slice's power change (`tests/formal`, outside CI).
 - `models/`, `views/`: simulation models of the SRAM and the row driver,
   and the row driver's LEF and Liberty.
-- `flow/`: ORFS configurations, constraints and hooks of both levels.
+- `eco/`: release 1.4's change as patches to the RTL, the model, its tests
+  and the testbench, and the planted mistakes of its sign-off.
+- `flow/`: ORFS configurations, constraints and hooks of both levels, and
+  the metal-only change stage with its ECO lists.
 - `signoff/`: sign-off configuration of each level.
 - `scripts/`: the project's own sign-off scripts (flat timing and clock
   figures, scan shift and four-state simulations, floorplan and scan
@@ -107,17 +110,21 @@ for what it judges.
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
 runs the model tests, the vector check, the testbench, the mutants, the
-coverage, the tile flow through placement, the early sign-off check of the
-placed tile, the floorplan check, and the segment's synthesis with its early
-sign-off check, and ends with a line `ci: N passed, N failed`. It took 16
-minutes on 15 cores in a clean clone of `efc29df` ("ci: 9 passed, 0
-failed"), beside the segment's `--release` run and a segment build.
+coverage, the patched testbench of release 1.4 on the patched RTL with the
+patched model's tests (`make subtract-bench`), the tile flow through
+placement, the early sign-off check of the placed tile, the floorplan check,
+and the segment's synthesis with its early sign-off check, and ends with a
+line `ci: N passed, N failed`. It took 30 minutes on 15 cores in a clean
+clone of `223f2f8` ("ci: 10 passed, 0 failed"), beside a clean `make
+signoff` and two sign-off runs, and 16 minutes for release 1.3.1 beside
+less.
 
 `make signoff` rebuilds both levels to GDS from a clean checkout, runs
-`signoff run` on the tile and then the segment, then the project's own
-scripts, listed in the specification's verification section, and last
-`make handoff`. It takes hours (2 h 56 min for the clean run of release
-1.3.1 in runs/release_1_3_1.rst) and runs outside CI. Where the command itself cannot serve the design, the item
+`signoff run` on the tile and then the segment, makes release 1.4's change
+on each level and signs it off (the tile's before the segment's), then runs
+the project's own scripts on the changed design, listed in the
+specification's verification section, and last `make handoff-subtract`. It
+takes hours and runs outside CI (runs/release_1_4.rst). Where the command itself cannot serve the design, the item
 stands in `signoff/pending` with a reason that starts with `tool:`, and a
 project script stands in for it.
 
@@ -134,8 +141,11 @@ its SDCs with the project's on every port), `make handoff-compare`,
 flow/dsp_tile/tile.mk tile-port-cells` (every port cell of the routed tile
 within 10 um of its pin), `make -f flow/dsp_tile/tile.mk tile-spares` and
 `make segment-spares` (every spare group complete, fixed and unused, and
-within 20 um of every control register), `make tile-eco` and `make
-segment-eco` (a metal-only change on the spares by an ECO list, from the
-database just built or with `ECO_BASE_COMMIT` from a release's commit; see
-the integration notes), `make eco-refusals`, and `make release-tags` (tags
+within 20 um of every control register), `make tile-subtract` and `make
+segment-subtract` (release 1.4's change, after `make subtract-sources`,
+which applies the patches in `eco/subtract` to a copy of the sources),
+`make tile-eco` and `make segment-eco` (a metal-only change on the spares
+by an ECO list, from the database just built or with `ECO_BASE_COMMIT` from
+a release's commit; the rehearsals of releases 1.3 and 1.3.1, which no
+longer run in `make signoff`; see the integration notes), `make eco-refusals`, and `make release-tags` (tags
 from `doc/releases.csv`, since a clone holds none).
