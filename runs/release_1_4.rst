@@ -170,6 +170,71 @@ leaves the same three survivors within its bars as release 1.3.1's tile
 sign-off (25, 94 and 105, a zero count of the product shifter and two
 read-path enables); they were not analysed here.
 
+Clean run
+---------
+
+``make signoff`` ran from a clean clone with an empty build folder. It
+started at ``51661da``, and the clone was fast-forwarded four times while
+the tile's flow and the segment's flow ran, to ``58bfe5a``; the commits
+between change only the metal-only change stage, the change's
+configurations, the base check, the pending list and documents. The tile's
+change ran with the earlier base check, by the database's checksum, which it
+passed.
+
+The tile's part ran in one pass: the released tile rebuilt byte for byte
+(``cb508ce3``), its sign-off, the base check, the change, its spare check,
+synthesis, views and sign-off:
+
+.. code-block:: text
+
+   tile-signoff | SIGNOFF PASS dsp_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   tile-subtract-signoff | SIGNOFF PASS dsp_tile-subtract: 29 passed; not applicable: macros, antenna, rebuilt, levels, record
+
+The segment's released database rebuilt with other bytes (below), and the
+base check as it then stood, by the database's checksum, stopped the
+segment's change and every step after it that reads the changed segment.
+The base check was changed to the DEF and Verilog, and a second pass ran the
+remaining steps in the same build folder, beside the released segment's
+sign-off, with the commands of ``scripts/signoff.sh`` (flat timing with two
+sessions in place of three).
+
+Every project script passed on the changed design: flat timing (43 checks
+for the segment, 16 for the tile), both floorplan checks (30 and 26), the Vt
+mix, both spare checks, both scan shift simulations (8,304 and 1,312
+cycles), both four-state simulations, the tile's views against flat timing
+of the changed segment, the changed segment's views against its flat timing,
+the two-instance stack and the refusals of the change stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat timing and clock
+     - Release 1.3.1
+     - Release 1.4
+   * - Setup at SS, hold at FF
+     - +12.5 ps, +6.5 ps
+     - +13.4 ps, +6.5 ps
+   * - Insertion at SS (tile pins, tile)
+     - 566.8 ps (306.9, 260.0)
+     - 567.0 ps (306.9, 260.2)
+   * - Skew, ``clk`` and ``fabric_clk``
+     - 60.1 ps, 34.4 ps
+     - 59.9 ps, 34.4 ps
+   * - Register offsets, SS, TT, FF
+     - 15.8, 13.6, 14.3 ps
+     - 15.7, 13.6, 14.4 ps
+   * - Cascade window, segment (tile)
+     - 13.5, 10.8, 9.6 ps (7.5, 5.5, 4.5)
+     - 13.5, 10.8, 9.6 ps (7.5, 5.5, 4.5)
+   * - Stack, cascade setup at SS and hold at FF
+     - +547.1 ps, +114.9 ps
+     - +547.1 ps, +114.9 ps
+   * - SLVT share of the macro
+     - 13.1%
+     - 13.1% (33,520 of 256,568)
+
+SIGNOFF_LINES
+
 Sign-off of the change
 ----------------------
 

@@ -114,7 +114,7 @@ coverage, the patched testbench of release 1.4 on the patched RTL with the
 patched model's tests (`make subtract-bench`), the tile flow through
 placement, the early sign-off check of the placed tile, the floorplan check,
 and the segment's synthesis with its early sign-off check, and ends with a
-line `ci: N passed, N failed`. It took 30 minutes on 15 cores in a clean
+line `ci: N passed, N failed`. It took 25 minutes on 15 cores in a clean
 clone of `223f2f8` ("ci: 10 passed, 0 failed"), beside a clean `make
 signoff` and two sign-off runs, and 16 minutes for release 1.3.1 beside
 less.
