@@ -233,7 +233,9 @@ the two-instance stack and the refusals of the change stage.
      - 13.1%
      - 13.1% (33,520 of 256,568)
 
-SIGNOFF_LINES
+The changed segment's own sign-off in the second pass followed the released
+segment's, which gave SIGNOFF OPEN on the macro-overlap row alone (28 passed).
+
 
 Sign-off of the change
 ----------------------
