@@ -345,3 +345,37 @@ problems, each used cell "has a load but is not listed as used"). The
 nearest group to slice 0's addend selection, ``s0_4``, was not used: with its
 four cells gone, the clock gate of ``m1_data`` would lie 22.7 um from a free
 NAND2.
+
+Open items and what was not checked
+-----------------------------------
+
+- The segment is not signed off: the macro-overlap item stays open on its
+  'tool:' row for ``dsp_segment`` and ``dsp_segment-subtract``, and
+  ``--release`` fails on it alone (trial build: "SIGNOFF FAIL
+  dsp_segment-subtract (not signed off): 31 passed; failed: macros").
+- ``make signoff`` needed a second pass for the segment's change, because
+  the base check stopped it on the database's bytes. The clean run therefore
+  did not go through in one pass.
+- In the tile the detailed router left the guides of ten touched nets for M5
+  and M6, so the tile's change cuts M5, M6, V4 and V5 as well. Limiting the
+  router to M4 stopped it (DRT-0415), and the guides were on M2 to M4; why it
+  climbs was not traced.
+- The routing session stops after pass 2 and relies on the touched nets
+  being clean by then (0 markers on them in both levels). A change whose
+  touched nets keep markers after pass 2 fails the stage.
+- The held nets are compared by their shapes after routing; the TAPER flags
+  that the router drops on write-back are not copied, since only the touched
+  nets are copied back.
+- The new wires keep the LEF's spacing to the clock trunk's nets, not the
+  double spacing of their non-default rule (sign-off's routing check notes
+  the same for every net).
+- The read data bit 0 of the register file has +37.6 ps of setup at SS
+  after the change, the smallest margin of the changed paths.
+- The segment's setup margin stays 1.2 ps under release 1.2.1's (H4); the
+  share of the spare groups and of the hold ECO in that loss was not traced.
+- The tools' fingerprint was recorded after release 1.3.1 was built, on the
+  same machine with the same tools.
+- Earlier weaknesses stand: one-copy tile activity for power, the fitted 0.90
+  early derate of the tile views, the SRAM's typical-only Liberty, the row
+  driver's stand-in views, the surviving mutant, and the scan reorder (E3)
+  not done.
