@@ -69,7 +69,8 @@ def release(build, stage, variant="base", signoff_name=DESIGN, tile_views=None):
     with open(report) as handle:
         inputs = json.load(handle).get("inputs", {})
     digest = sha256(database)
-    signed = [name for name in inputs if name.endswith(f"/{stage}.odb")]
+    # A change's sign-off also reads its start, the variant base.
+    signed = [name for name in inputs if name.endswith(f"/{variant}/{stage}.odb")]
     if [inputs[name] for name in signed] != [digest]:
         raise SdcError(f"{report} does not name {database} (sha256 {digest[:12]}) as the database it judged")
     for name, recorded in sorted(inputs.items()):
