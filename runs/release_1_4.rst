@@ -233,8 +233,28 @@ the two-instance stack and the refusals of the change stage.
      - 13.1%
      - 13.1% (33,520 of 256,568)
 
-The changed segment's own sign-off in the second pass followed the released
-segment's, which gave SIGNOFF OPEN on the macro-overlap row alone (28 passed).
+The changed segment's own sign-off followed the released segment's:
+
+.. code-block:: text
+
+   segment-signoff | SIGNOFF OPEN dsp_segment (not signed off): 28 passed; open: macros; not applicable: frozen, antenna, rebuilt, faults, record
+   segment-subtract-signoff | SIGNOFF OPEN dsp_segment-subtract (not signed off): 30 passed; open: macros; not applicable: antenna, rebuilt, record
+
+Both tables of worst paths passed (14 and 20 checks). The hand-off first
+failed, because its SDC step took every database that the sign-off read to
+be the judged one, and a change's sign-off also reads its start. With that
+fixed (the clone fast-forwarded once more, to ``400c424``) ``make
+handoff-subtract`` passed: six SDCs resolved from the changed database, the
+largest difference against the project's SDCs 0.0010 ps, and every stage
+built from the checkout's inputs. The changed segment's database in the
+clean run has the trial's DEF and Verilog, with other database bytes.
+
+The phase sweep on the changed segment found the committed bump phases the
+worst again (VDD 1.736% at 19.26, 0 um; VSS 1.645% at 42.02, 39.84 um;
+difference 0.000 points, 1,246 s), and sign-off's drop was 1.76% on VDD and
+1.67% on VSS. Counted over the step records of both passes, after the hand-off's rerun,
+the run ended "signoff: 36 passed, 2 failed", the two failed steps being the
+segment sign-offs, which the driver counts as failed at SIGNOFF OPEN.
 
 
 Sign-off of the change
@@ -283,9 +303,9 @@ from a commit failed (H3).
    * - Segment power at TT
      - 144.89 mW
      - 144.91 mW
-   * - Segment drop, VDD
-     - 1.762%
-     - 1.762%
+   * - Segment drop, VDD and VSS
+     - 1.76%, 1.67%
+     - 1.76%, 1.67%
    * - Segment cell area
      - 4,225.7 um2
      - 4,225.7 um2
@@ -345,6 +365,35 @@ problems, each used cell "has a load but is not listed as used"). The
 nearest group to slice 0's addend selection, ``s0_4``, was not used: with its
 four cells gone, the clock gate of ``m1_data`` would lie 22.7 um from a free
 NAND2.
+
+Findings of the records of release 1.3.1
+----------------------------------------
+
+- H1: the segment's byte differences between builds come from the
+  numbering of the access points of a cell type that the slew ECO brings in;
+  the design is identical. Closed, and the base check compares the DEF and
+  Verilog.
+- H2: the rehearsals' untouched nets came from the router's reload of the
+  clock nets' tapered stubs. The change now routes only the nets that it
+  names, and no clock net was rerouted (20 and 12 nets, all touched).
+- H3: ``make signoff`` signs off the tile's change before the segment's, and
+  the segment's ``levels`` passed on the changed tile's run.
+- H4: the setup margin stays 1.2 ps under release 1.2.1's for the reason
+  given above; not recovered.
+
+Tables of this run
+------------------
+
+.. include:: power_budget_1_4.inc
+
+Worst paths
+-----------
+
+From ``scripts/worst_paths.py`` in the clean run, on the changed levels.
+
+.. include:: worst_paths_tile_1_4.inc
+
+.. include:: worst_paths_segment_1_4.inc
 
 Open items and what was not checked
 -----------------------------------

@@ -420,3 +420,19 @@ figure.
        the macro-overlap item alone (its pending row came after the run
        started); 0 cells changed, 20 and 12 nets rerouted, all touched;
        144.91 mW, VDD 1.762%
+   * - :doc:`release_1_4` clean run, ``make signoff`` from ``51661da``
+       to ``400c424``
+     - both
+     - release 1.3.1 rebuilt, change on both levels, sign-off, project
+       scripts and hand-off, in two passes
+     - +11.7 (segment), +13.4 (flat, SS), +18.3 (tile)
+     - 0
+     - +8.2 (segment), +6.5 (flat, FF), +6.4 (tile)
+     - 0
+     - none beyond a stock block's
+     - 36 steps passed, 2 failed (the two OPEN verdicts); the base check by
+       database bytes stopped the segment's change on a rebuild with
+       identical DEF and Verilog, and the hand-off SDC step took the change's
+       start for the judged database; both fixed, second pass; tile change
+       SIGNOFF PASS, segment change OPEN on macros alone; 144.91 mW, VDD
+       1.76%, VSS 1.67%

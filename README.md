@@ -15,7 +15,8 @@ to the next.
 The routed segment (124.8 x 615.9 um, tiles to the east of the strip,
 buffer SRAMs on the west edge), run record `runs/release_1_4.rst`.
 
-**Status.** The release to take is 1.4 (runs/release_1_4.rst). It changes
+**Status.** The release to take is 1.4 (commit `400c424`,
+runs/release_1_4.rst). It changes
 FP mode `addend` code 3 to subtract the cascade word and adds a REVISION
 register at 0x01 that reads 1, both on the spare cells of release 1.3.1's
 databases, so only metal and via masks change (tile M1 to M6, segment M1 to
@@ -56,10 +57,10 @@ values (`tests/formal`). Figures below name their run records.
 |---|---|---|---|
 | Main clock at SS, tile | 1,111 ps | sign-off of the changed tile: +18.3 ps setup (worst corner, FF; +28.3 ps at SS), +6.4 ps hold at FF | runs/release_1_4.rst (clean run of the release commit) |
 | Main clock at SS, segment | 1,111 ps | sign-off of the changed segment: +11.7 ps setup, +8.2 ps hold (both modes, SS to FF); flat timing: +13.4 ps setup at SS, +6.5 ps hold at FF | runs/release_1_4.rst (clean run of the release commit) |
-| Power at TT on the workload | segment at most 148 mW (10% below release 1.1) | segment 144.9 mW (164.4 mW in release 1.1); tile 10.50 mW (12.94 mW) | runs/release_1_3_1.rst (clean run of the release commit) |
+| Power at TT on the workload | segment at most 148 mW (10% below release 1.1) | changed segment 144.9 mW (164.4 mW in release 1.1); changed tile 10.50 mW (12.94 mW) | runs/release_1_4.rst (clean run of the release commit) |
 | FMA latency, operand registers to result port | at most 8 cycles | 7 cycles | doc/interface.rst, testbench |
 | Throughput | 16 FMA per cycle | 16.0 per cycle (`FIGURE fma_per_cycle`) | testbench run `workload` |
-| Tile utilization (core less notch) | 58% | 58.7%, spare cells included | runs/release_1_3_1.rst (clean run of the release commit) |
+| Tile utilization (core less notch) | 58% | 58.7%, spare cells included | runs/release_1_4.rst (clean run of the release commit) |
 | SLVT share | at most 28% | 13.1% of the whole macro (256,568 cells); tile 14.6% | runs/release_1_4.rst (clean run of the release commit) |
 | Spare cells | about 1% of each level's cell area, every control register within 20 um of a group with each kind free | tile 18 groups, 37.5 um2 (0.99%), 8 cells used by release 1.4, farthest register 17.9 um; segment 20 groups, 41.7 um2 (0.99%), 4 used, 17.1 um | runs/release_1_4.rst (clean run of the release commit) |
 | Tile outline | about 4:3 | 100 x 75 um | runs/tile_outline.rst |
@@ -114,10 +115,9 @@ coverage, the patched testbench of release 1.4 on the patched RTL with the
 patched model's tests (`make subtract-bench`), the tile flow through
 placement, the early sign-off check of the placed tile, the floorplan check,
 and the segment's synthesis with its early sign-off check, and ends with a
-line `ci: N passed, N failed`. It took 25 minutes on 15 cores in a clean
-clone of `223f2f8` ("ci: 10 passed, 0 failed"), beside a clean `make
-signoff` and two sign-off runs, and 16 minutes for release 1.3.1 beside
-less.
+line `ci: N passed, N failed`. It took 24 minutes on 15 cores in a clean
+clone of `841dc04` ("ci: 10 passed, 0 failed"), beside the last hour of a
+clean `make signoff`, and 16 minutes for release 1.3.1 beside less.
 
 `make signoff` rebuilds both levels to GDS from a clean checkout, runs
 `signoff run` on the tile and then the segment, makes release 1.4's change
