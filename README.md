@@ -115,9 +115,9 @@ coverage, the patched testbench of release 1.4 on the patched RTL with the
 patched model's tests (`make subtract-bench`), the tile flow through
 placement, the early sign-off check of the placed tile, the floorplan check,
 and the segment's synthesis with its early sign-off check, and ends with a
-line `ci: N passed, N failed`. It took 24 minutes on 15 cores in a clean
-clone of `841dc04` ("ci: 10 passed, 0 failed"), beside the last hour of a
-clean `make signoff`, and 16 minutes for release 1.3.1 beside less.
+line `ci: N passed, N failed`. It took 14 minutes on 15 cores in a clean
+clone of `a58a76c` ("ci: 10 passed, 0 failed"), and 24 minutes at
+`841dc04` beside the last hour of a clean `make signoff`.
 
 `make signoff` rebuilds both levels to GDS from a clean checkout, runs
 `signoff run` on the tile and then the segment, makes release 1.4's change
