@@ -19,6 +19,7 @@ package dsp_pkg;
   // ADDEND SOURCES
   localparam logic [1:0] ADDEND_ZERO = 2'd0;
   localparam logic [1:0] ADDEND_C = 2'd1;
+  localparam logic [1:0] ADDEND_CASCADE_SUBTRACT = 2'd3;
 
   // FP CONSTANTS
   localparam logic [31:0] FP_CANONICAL_NAN = 32'h7fc0_0000;

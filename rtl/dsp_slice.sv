@@ -248,6 +248,8 @@ module dsp_slice
   logic [53:0] product;
   logic [9:0] normalized_exponent;
   logic [31:0] zero_addend;
+  logic [63:0] selected_addend;
+  logic subtract_cascade;
   logic [63:0] fresh_addend;
 
   product_adder u_product_adder (
@@ -267,11 +269,16 @@ module dsp_slice
 
   always_comb begin
     case (m2_addend)
-      ADDEND_ZERO: fresh_addend = {32'd0, zero_addend};
-      ADDEND_C: fresh_addend = {{32{m2_c[31] & ~m2_fp}}, m2_c};
-      default: fresh_addend = casc_in_valid ? casc_in_data : {32'd0, zero_addend};
+      ADDEND_ZERO: selected_addend = {32'd0, zero_addend};
+      ADDEND_C: selected_addend = {{32{m2_c[31] & ~m2_fp}}, m2_c};
+      default: selected_addend = casc_in_valid ? casc_in_data : {32'd0, zero_addend};
     endcase
   end
+
+  // Code 3 in FP subtracts a valid cascade word by inverting its sign. The
+  // integer accumulate keeps code 3 equal to code 2.
+  assign subtract_cascade = m2_fp & (m2_addend == ADDEND_CASCADE_SUBTRACT) & casc_in_valid;
+  assign fresh_addend = {selected_addend[63:32], selected_addend[31] ^ subtract_cascade, selected_addend[30:0]};
 
   logic m3_operation;
   logic m3_read;

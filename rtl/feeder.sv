@@ -57,8 +57,8 @@ module feeder
   logic [S-1:0] pop;
   logic [S-1:0] low;
   logic [S-1:0] primed;
+  logic [S-1:0] holding;
 
-  assign pop = {S{running}} & op_valid;
   assign issue = fetching & (|low);
 
   // The SRAM reads the current address in every cycle of a run. The issue
@@ -75,7 +75,7 @@ module feeder
       if (start) begin
         fetching <= 1'b1;
       end
-      if (fetching & primed[0]) begin
+      if (fetching & holding[0]) begin
         running <= 1'b1;
       end
       in_flight <= issue;
@@ -119,6 +119,13 @@ module feeder
     logic b_clk;
 
     assign lane = ram_rdata[32*s +: 32];
+
+    // An operation counts from the edge after the slice's first word reaches
+    // B, also while the feeder is still prefetching, so that an operation
+    // presented during a start takes the word that it sees and the next one
+    // takes the following word.
+    assign holding[s] = held != '0;
+    assign pop[s] = op_valid[s] & holding[s];
     assign full = held == HELD_W'(DEPTH + 1);
     assign to_b = in_flight & ((held == '0) | ((held == HELD_W'(1)) & pop[s]));
     assign from_queue = pop[s] & primed[s];

@@ -22,6 +22,7 @@ module register_file
 );
 
   localparam logic [31:0] ID_VALUE = {16'h4453, 8'(TILES), 8'(SLICES_PER_TILE)};
+  localparam logic [31:0] REVISION_VALUE = 32'd2;
   localparam int CTRL_OFFSET = 5;
 
   // CROSSING FROM THE FABRIC DOMAIN
@@ -126,6 +127,9 @@ module register_file
     read_value = '0;
     if (command_addr == 8'h00) begin
       read_value = ID_VALUE;
+    end
+    if (command_addr == 8'h01) begin
+      read_value = REVISION_VALUE;
     end
     for (int t = 0; t < TILES; t++) begin
       if (tile_select[t]) begin

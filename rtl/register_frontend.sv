@@ -36,17 +36,26 @@ module register_frontend
   // HANDSHAKE
   logic busy;
   logic armed;
+  logic resetting;
   logic start;
   logic finish;
 
   assign start = !busy & armed & reg_req & (echo == request_seq);
   assign finish = busy & (echo == request_seq);
 
+  // A low sample of reg_req at any edge of a fabric reset arms the front end,
+  // so that a request raised as the reset ends is served. The first edge of
+  // the reset drops an arming from before it, so that a request held high
+  // through the whole reset still waits for reg_req to fall.
+  always_ff @(posedge clk) begin
+    resetting <= !reset_n;
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       busy <= 1'b0;
       reg_ack <= 1'b0;
-      armed <= 1'b0;
+      armed <= !reg_req | (armed & resetting);
       request_seq <= 1'b0;
     end else begin
       if (start) begin
