@@ -1,6 +1,7 @@
 # MODE
-# Shift mode holds scan_en and test_mode high and runs both clocks at 10 ns.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode is a static control, set before a test and held through it, so
+# shift mode holds it high. scan_en is timed here instead, because the tester
+# switches it between shift and capture cycles.
 set_case_analysis 1 [get_ports test_mode]
 
 # CLOCKS
@@ -59,6 +60,14 @@ set fabric_outputs [get_ports {wr_ready reg_ack reg_rdata[*] scan_out[4]}]
 set_output_delay {*}$fabric_outside -max 5000 $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 
+# SCAN ENABLE
+# scan_en reaches flops and clock gates of both clocks, so it takes the shift
+# budget against each of them.
+set_input_delay {*}$main_outside -max 5000 [get_ports scan_en]
+set_input_delay {*}$main_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric_outside -max 5000 [get_ports scan_en] -add_delay
+set_input_delay {*}$fabric_outside -min 0 [get_ports scan_en] -add_delay
+
 # The drv_* ports reach only the row drivers, whose views have no timing arcs, so they get no delays.
 
 # RESETS
@@ -79,3 +88,9 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks fabric_clk]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks clk]
+
+# A scan_en arrival counted from one clock reaches the other clock's flops as
+# a crossing. Each flop is timed against its own clock's arrival above, so the
+# crossing only keeps a bound of one shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks clk]
