@@ -30,13 +30,23 @@ cases-check:
 	$(PYTHON) model/generate_cases.py --check
 
 # TESTBENCH
-bench:
+# The testbench in tb/ stays as it was frozen. The tests of later releases are
+# patches, applied in release order to a copy in build/bench, which the
+# sign-off configurations read.
+BENCH_PATCHES := eco/subtract/tb.patch changes/release_1_5/tb.patch
+
+.PHONY: bench-sources
+
+bench-sources:
+	$(PYTHON) scripts/bench_sources.py $(addprefix --patch ,$(BENCH_PATCHES)) --out build/bench
+
+bench: bench-sources
 	signoff run signoff/dsp_segment.toml --only lock,design,bench -j $(JOBS) --out build/signoff_only/bench
 
-mutants:
+mutants: bench-sources
 	signoff run signoff/dsp_segment.toml --only mutants -j $(JOBS) --out build/signoff_only/mutants
 
-coverage:
+coverage: bench-sources
 	signoff run signoff/dsp_segment.toml --only coverage -j $(JOBS) --out build/signoff_only/coverage
 
 # TILE FLOW
@@ -52,7 +62,7 @@ tile-gp: tile-guard
 tile-place: tile-guard
 	$(ORFS) DESIGN_CONFIG=$(TILE_CONFIG) place
 
-tile-early: tile-gp
+tile-early: tile-gp bench-sources
 	signoff run signoff/dsp_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out build/signoff_only/tile_early
 
 floorplan-check: tile-place
@@ -154,7 +164,7 @@ segment-views-flat: segment-views
 		--segment-netlist $(SEGMENT_RESULTS)/6_final.v --segment-spef $(SEGMENT_RESULTS)/6_final.spef \
 		--tile-netlist $(TILE_RESULTS)/6_final.v --tile-spef $(TILE_RESULTS)/6_final.spef
 
-segment-early: segment-synth
+segment-early: segment-synth bench-sources
 	signoff run signoff/dsp_segment.toml --early $(SEGMENT_RESULTS)/1_2_yosys.v -j $(JOBS) --out build/signoff_only/segment_early
 
 # HAND-OFF
@@ -174,25 +184,6 @@ handoff: segment-views
 	$(PYTHON) scripts/handoff_sdc.py compare --build build --handoff $(HANDOFF_SDC) --work $(HANDOFF_COMPARE)
 	$(PYTHON) scripts/handoff.py --results $(SEGMENT_RESULTS) --stage 6_final --views $(SEGMENT_VIEWS) --sdc $(HANDOFF_SDC) \
 		--out $(HANDOFF) --stage-record build/dsp_segment/stage_inputs.json $(SEGMENT_STAGES)
-
-# The hand-off of release 1.4: the changed segment with the changed tile's
-# GDS, its views, and SDCs resolved from the changed segment's sign-off.
-SUBTRACT_HANDOFF ?= $(CURDIR)/build/handoff_subtract
-SUBTRACT_HANDOFF_SDC ?= $(CURDIR)/build/dsp_segment/handoff_sdc_subtract
-
-.PHONY: handoff-subtract
-
-handoff-subtract:
-	$(MAKE) --no-print-directory segment-views SEGMENT_RESULTS=build/dsp_segment/results/asap7/dsp_segment/subtract \
-		TILE_RESULTS=build/dsp_tile/results/asap7/dsp_tile/subtract SEGMENT_VIEWS=$(CURDIR)/build/dsp_segment/views_subtract \
-		TILE_VIEWS=$(CURDIR)/build/dsp_tile/views_subtract
-	$(PYTHON) scripts/handoff_sdc.py write --build build --variant subtract --signoff dsp_segment_subtract \
-		--tile-views build/dsp_tile/views_subtract --out $(SUBTRACT_HANDOFF_SDC)
-	$(PYTHON) scripts/handoff_sdc.py compare --build build --variant subtract --signoff dsp_segment_subtract \
-		--tile-views build/dsp_tile/views_subtract --handoff $(SUBTRACT_HANDOFF_SDC) --work $(HANDOFF_COMPARE)_subtract
-	$(PYTHON) scripts/handoff.py --results build/dsp_segment/results/asap7/dsp_segment/subtract --stage 6_final \
-		--views build/dsp_segment/views_subtract --sdc $(SUBTRACT_HANDOFF_SDC) --out $(SUBTRACT_HANDOFF) \
-		--stage-record build/dsp_segment/stage_inputs.json $(SEGMENT_STAGES)
 
 # The hand-off SDCs of another build folder against its own database, for
 # example HANDOFF_BUILD=../release_build HANDOFF=/tmp/handoff.

@@ -39,7 +39,6 @@ step cases-check make cases-check
 step bench verdict_ok build/ci/bench.log make bench
 step mutants verdict_ok build/ci/mutants.log make mutants
 step coverage verdict_ok build/ci/coverage.log make coverage
-step subtract-bench verdict_ok build/ci/subtract_bench.log make subtract-bench
 step tile-gp make tile-gp
 step tile-early verdict_ok build/ci/tile_early.log make tile-early
 step floorplan-check make floorplan-check

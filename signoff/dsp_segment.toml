@@ -1,5 +1,5 @@
 include = ["signoff/dsp_segment.limits.toml", "signoff/dsp_segment.sources.toml"]
-design = "design.json"
+design = "build/bench/dsp_segment.json"
 patience = 4
 
 [files]

@@ -1,5 +1,5 @@
 include = "signoff/dsp_tile.limits.toml"
-design = "designs/dsp_tile.json"
+design = "build/bench/dsp_tile.json"
 patience = 2
 
 [files]
@@ -76,3 +76,18 @@ reason = "the lockup latches take the clock at the tile's pin through their own 
 what = "unread_input"
 names = ["test_mode"]
 reason = "the tile has no reset bypass or clock mux for test_mode to select; the port keeps the tile's scan interface the same as the segment's"
+
+# PLANTED MISTAKES
+# Each patch plants a likely mistake of the cascade subtract in a copy of the
+# RTL, and the bench must fail on it.
+[[fault]]
+patch = "changes/release_1_5/faults/subtract_invalid_word.patch"
+fails = "bench"
+
+[[fault]]
+patch = "changes/release_1_5/faults/subtract_integer.patch"
+fails = "bench"
+
+[[fault]]
+patch = "changes/release_1_5/faults/subtract_pass_through.patch"
+fails = "bench"
