@@ -79,3 +79,23 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the segment's flops become scan flops at the floorplan; after global placement each main chain runs through the tiles as the RTL links them and then through the segment's own flops to scan_out"
+
+# PLANTED MISTAKES
+# Each patch plants a likely mistake of the feeder's count during a start or
+# of the register front end's arming around a fabric reset in a copy of the
+# RTL, and the bench must fail on it.
+[[fault]]
+patch = "changes/release_1_5/faults/feeder_count_when_running.patch"
+fails = "bench"
+
+[[fault]]
+patch = "changes/release_1_5/faults/frontend_arm_effect_edge.patch"
+fails = "bench"
+
+[[fault]]
+patch = "changes/release_1_5/faults/frontend_arm_last_edge.patch"
+fails = "bench"
+
+[[fault]]
+patch = "changes/release_1_5/faults/frontend_keep_arming.patch"
+fails = "bench"

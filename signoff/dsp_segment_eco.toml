@@ -1,6 +1,6 @@
 include = ["signoff/dsp_segment.limits.toml", "signoff/dsp_segment.sources.toml"]
 name = "dsp_segment-$variant"
-design = "design.json"
+design = "build/bench/dsp_segment.json"
 patience = 4
 
 # The variant and the start are those of make segment-eco (ECO_NAME, and the

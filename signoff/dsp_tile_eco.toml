@@ -1,6 +1,6 @@
 include = "signoff/dsp_tile.limits.toml"
 name = "dsp_tile-$variant"
-design = "designs/dsp_tile.json"
+design = "build/bench/dsp_tile.json"
 patience = 2
 
 # The variant and the start are those of make tile-eco (ECO_NAME, and the
