@@ -9,13 +9,11 @@ ports and registers are specified in :doc:`interface`, and the derivation of
 its outline in :doc:`specification`, section "Segment outline".
 
 The segment has not signed off: sign-off's macro-overlap item stays open on
-a 'tool:' row, and every other item passes. The release to take is 1.4, a
-metal-only change of release 1.3.1 (section "Release 1.4" below), whose
-hand-off comes from ``make handoff-subtract`` of the clean run of its commit
-(run record "Release 1.4"). Release 1.3.1's views came from the final
-database of the clean run at ``46a07cb``. Figures below name the release
-that gave them, and the items that are still open are listed at the end of
-these notes.
+a 'tool:' row, and every other item passes. The release to take is 1.5, a
+new layout of both levels (section "Release 1.5" below), whose hand-off comes
+from ``make handoff`` of the run of its commit (run record "Release 1.5").
+Figures below come from that run unless they name another, and the items
+that are still open are listed at the end of these notes.
 
 Hand-off folder
 ---------------
@@ -268,7 +266,10 @@ Clocks
 
 ``clk`` and ``fabric_clk`` are asynchronous, and every crossing between them
 is synchronized inside the segment. The chip declares them as asynchronous
-clock groups and times no path between them. The segment closed with 33 ps
+clock groups and times no path between them. Each clock may run at any
+frequency up to its rated one, in any ratio and phase to the other. Either
+clock may stop outside a reset. Work that crosses to it waits until it runs
+again. The segment closed with 33 ps
 setup and 8 ps hold uncertainty on ``clk`` and 67 ps and 8 ps on
 ``fabric_clk``, so the chip's jitter at the pins must stay within these.
 
@@ -372,12 +373,21 @@ The effect of each reset is given in :doc:`interface`, section "Resets".
 Scan
 ----
 
-The segment has four chains on ``clk`` and one on ``fabric_clk``. In shift
-mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns, and in
-functional use both controls are 0. With ``test_mode`` at 1 the reset
+The segment has four chains on ``clk`` and one on ``fabric_clk``. In
+functional use ``scan_en`` and ``test_mode`` are 0. For a test, ``test_mode``
+is set to 1 before the first clock edge of the test and held until after the
+last. Both clocks then run at 10 ns, and ``scan_en`` is 1 while the chains
+shift and 0 in capture cycles. With ``test_mode`` at 1 the reset
 synchronizers pass ``rst_n`` and ``fabric_rst_n`` straight to the logic, so
 the tester controls reset in capture. Clock gates take their test enable from
 ``scan_en``.
+
+``scan_en`` may change only within the first 5 ns after a rising edge of
+``clk`` and ``fabric_clk``, counted from that edge's mean arrival at the
+segment's registers (@@SCAN_ARRIVAL@@ after the clock pin at SS). It is then
+stable for at least 5 ns before the next edge, and until that edge has
+reached the registers. Sign-off times it so in shift mode at SS and FF, with
+@@SCAN_SLACK@@ (run record "Release 1.5").
 
 Each main chain runs from its ``scan_in`` pin through the same chain of
 ``u_tile[0]`` to ``u_tile[7]``, linked tile to tile as in the RTL, and then
@@ -483,12 +493,6 @@ changed. The result is written as a variant of the level's flow
 (``FLOW_VARIANT``), whose report and GDS come from the flow's own targets. No
 cell is added, removed, resized or moved.
 
-Up to release 1.3.1 the stage routed in the editing session, and the router
-wrote every clock net with a non-default rule back without the TAPER flags
-of its pin stubs, and in the segment repaired markers that the reloaded
-stubs raised on 45 untouched nets, M7 of the clock trunk among them (run
-record "Release 1.4").
-
 A receiving team makes a change as follows:
 
 1. Build the release's database from its commit in a folder of its own,
@@ -517,42 +521,24 @@ A receiving team makes a change as follows:
 4. Frozen's figures (cells added, removed, resized and moved, nets rerouted)
    and the masks that changed go with the change.
 
-Release 1.4
+Release 1.5
 ~~~~~~~~~~~
 
-Release 1.4 is the first functional change made this way: the cascade
-subtract of FP ``addend`` code 3 in every slice, and the REVISION register
-(:doc:`interface`, section "Changes between releases"). A team that holds
-release 1.3.1 takes from 1.4:
+Release 1.5 is a new layout of both levels, so every mask changes. Its RTL
+is release 1.4's, with the cascade subtract written into the slice and two
+faults of 1.4 mended (:doc:`interface`, section "Changes between
+releases"). The outline, the pins and the abutment are those of 1.4, and the
+hand-off comes from ``make handoff`` (``build/handoff``). Software tells 1.5
+from 1.4 by REVISION, which reads 2.
 
-- the segment's GDS, which contains the changed tile, its netlist, SPEF,
-  Liberty models at SS, TT and FF and its SDCs, from ``make
-  handoff-subtract`` (``build/handoff_subtract``);
-- the LEF, pins and abutment of release 1.3.1, which do not change;
-- new masks for the metal and via layers that the change routes: in the
-  tile M1 to M6 and V1 to V5, in the segment M1 to M4 and V1 to V3. Every
-  other layer, the base layers among them, is release 1.3.1's.
-
-The change is incompatible for any configuration that wrote code 3 in FP
-mode, which added the cascade word up to release 1.3.1 and subtracts it from
-1.4. Software that needs the sum writes code 2. It tells the releases apart
-by reading REVISION at 0x01, which reads 0 up to 1.3.1 and 1 from 1.4.
-
-``make signoff`` builds release 1.3.1's databases, stops unless they match
-``doc/release_databases.csv``, makes the tile's change and signs it off
-(``signoff/dsp_tile_subtract.toml``), writes the changed tile's views
-(``build/dsp_tile/views_subtract``), and then makes and signs off the
-segment's change with those views (``signoff/dsp_segment_subtract.toml``),
-whose ``[[macro]]`` names the changed tile's sign-off run.
-
-The rehearsals of releases 1.3 and 1.3.1 (``make tile-eco``, ``make
-segment-eco``) stay runnable but no longer run in ``make signoff``. They
-rehearse one change on each level (run records "Release 1.3" and "Release
-1.3.1"): in each slice of the tile the addend selection's bit 63, which carries
-the cascade word's sign, to ``m3_addend[63]`` through a spare buffer (slice
-0) and a spare inverter pair (slice 1), and in the segment the register
-file's ``command_addr[7]``, a tile-select decode input, through a spare
-buffer.
+Release 1.4 was made as a metal-only change of release 1.3.1. Its patches,
+ECO lists (``flow/*/eco_subtract.txt``), targets
+(``eco/subtract/subtract.mk``), base check (``scripts/release_base.py`` with
+``doc/release_databases.csv``) and sign-off configurations
+(``signoff/*_subtract.toml``) stay in the tree and run at commit
+``400c424``. The ECO rehearsal lists of releases 1.3 and 1.3.1
+(``flow/*/eco_rehearsal.txt``) were written for those releases' netlists and
+run at their commits.
 
 Row driver
 ----------

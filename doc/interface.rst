@@ -122,6 +122,10 @@ Segment ports
      -
      - row driver outputs (not timed)
 
+Each clock may run at any frequency up to its rated one, in any ratio and
+phase to the other. Either clock may stop outside a reset. Work that crosses
+to it waits until it runs again.
+
 ``scan_out`` is low in the RTL. Scan chains are stitched by the flow.
 
 Slice operations
@@ -189,15 +193,16 @@ addend. F is taken from ``fab_c`` whenever ``addend`` is 1, whether
      - CH[k] = round(A x B + CH[k])
      - CH[k] after the update
 
+An integer operation changes only ACC, and an FP operation only CH[k].
+
 Integer mode:
 
 - P is the 54-bit signed product of A[26:0] and B[26:0], sign-extended to 64
   bits. ACC is one 64-bit register per slice, and additions wrap modulo 2^64.
 - F is 0 (``addend`` 0), C[31:0] sign-extended to 64 bits (``addend`` 1), or
   the 64-bit cascade word (``addend`` 2 or 3). A cascade word whose valid bit
-  is 0 counts as 0. Code 3 adds the cascade word in integer mode too, because
-  a 64-bit negation does not fit the metal-only change that brought code 3
-  in FP mode.
+  is 0 counts as 0. Code 3 adds the cascade word in integer mode, as code 2
+  does.
 
 FP mode:
 
@@ -263,7 +268,9 @@ result register.
   in an operation appears at its output in the cycle that the operation's
   result would. The delay runs in every cycle, independent of operations.
   The passed word is the input word as it arrived, never with the sign
-  inversion of ``addend`` 3.
+  inversion of ``addend`` 3. A word with valid 0 passes only its valid bit.
+- ``pass`` is sampled at every edge, with or without an operation, and the
+  value sampled at edge n selects the slice's cascade output of cycle n + 8.
 
 An operation of slice s in tile t presented in cycle n takes the cascade word
 that a slice below delivered with an operation presented in cycle n - 5 (the
@@ -302,27 +309,29 @@ Each tile has one feeder that reads its buffer SRAM (128 words of 64 bits)
 on ``clk`` and delivers B to the tile's slices. Slice s of the tile uses bits
 ``[32 s +: 32]`` of each word.
 
-While the feeder runs, operation m (counted from 0 at the start) of slice s
-takes lane s of word
+While the feeder runs, operation m of slice s takes lane s of word
 
   (base + (m mod count) x stride) mod 128
 
 where base, stride and count are the copy taken when the start was accepted
-(see CTRL). Every slice counts its own operations, so the B that an
-operation gets never depends on the other slice's traffic. Reads do not
-count. While the feeder is stopped, B is 0.
+(see CTRL). Operation 0 is the slice's first operation that takes a word
+after the start (see "Feeder start and stop"). Every slice counts its own
+operations, so the B that an operation gets never depends on the other
+slice's traffic. Reads do not count. While the feeder is stopped, B is 0.
 
 The feeder reads a word when the slice that is furthest ahead (the leader)
-needs it, and keeps each word's lanes for the other slices in a queue. Each
-slice holds up to 9 words (a queue of 8 and the B register at the tile's
-pins). The feeder keeps the leader two words ahead: it issues a read at an
-edge when fewer than two words for the leader are held or in flight after
-that edge's operations, and the word enters the queues at the next edge.
+needs it, and keeps each word's lanes for the other slices in a queue. A lost
+lane keeps its count and can be the leader. Each slice holds up to 9 words (a
+queue of 8 and the B register at the tile's pins). The feeder keeps the
+leader two words ahead: it issues a read at an edge when fewer than two words
+for the leader are held or in flight after that edge's operations, and the
+word enters the queues at the next edge.
+
 When a word arrives while a slice's queue is full and that slice takes no
 word at the same edge, the slice's lane is lost, its later B values are
-undefined until the next start, and the sticky ``overflow`` bit of the
-tile's STATUS is set. A lost lane sets the bit once per run. A slice that trails the leader by at most 7 operations
-is never affected.
+undefined until the feeder next stops or starts, and the sticky ``overflow``
+bit of the tile's STATUS is set. A lost lane sets the bit once per run. A
+slice that trails the leader by at most 7 operations is never affected.
 
 SRAM ownership
 ~~~~~~~~~~~~~~
@@ -364,8 +373,9 @@ at an edge where ``wr_valid`` and ``wr_ready`` are both 1.
   its half is owned then, in which case it is dropped and ``wr_error`` is set.
 - A write accepted in the same cycle range as a feeder start or stop that
   touches its half may land or be dropped (the order is free). A write
-  accepted after the acknowledge of a start is dropped if its half is owned.
-  A write accepted after the acknowledge of a stop lands.
+  accepted at or after the first edge that samples ``reg_ack`` high for a
+  start is dropped if its half is owned. One accepted at or after that edge
+  for a stop lands.
 
 Register port
 -------------
@@ -377,16 +387,22 @@ The register port is a four-phase handshake on ``fabric_clk``:
 
 1. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
    ``reg_wdata`` valid, and holds all four until step 3.
-2. The segment performs the access and raises ``reg_ack``. For a read,
-   ``reg_rdata`` is valid while ``reg_ack`` is high.
+2. The segment performs the access and raises ``reg_ack``. ``reg_rdata`` has
+   no valid bit. It is defined only while ``reg_ack`` is high after a read.
 3. The requester lowers ``reg_req``.
 4. The segment lowers ``reg_ack``. A new request may then be raised.
 
 The segment accepts a request only after it has sampled ``reg_req`` low once
-since the last acknowledge or since the fabric reset ended. Accesses are
-performed in order, one at a time. An access takes about ten ``fabric_clk``
-cycles. A CTRL write takes longer, because its acknowledge waits for the
-write port's confirmation.
+since the last acknowledge, or since the fabric reset took effect (see
+"Resets"). Accesses are
+performed in order, one at a time.
+
+At the rated clocks, ``reg_ack`` is sampled high at most 7 ``fabric_clk``
+edges after the first edge that samples ``reg_req`` high while the port can
+accept it (after the fabric reset, edge j + 2 at the earliest), and at most 15 edges for a CTRL write, whose acknowledge also waits
+for the write port's confirmation and, for a start, the first word. These
+bounds allow one extra cycle at each synchronizer. Without that cycle, as in
+RTL simulation, they are 6 and 12.
 
 Register map
 ~~~~~~~~~~~~
@@ -410,8 +426,9 @@ registers at ``16 (t + 1) + offset``.
    * - 0x01
      - REVISION
      - RO
-     - 1
-     - metal revision of the design: 0 up to release 1.3.1, 1 from release 1.4
+     - 2
+     - revision of the design: 0 up to release 1.3.1, 1 in release 1.4, 2 from
+       release 1.5
    * - 16 (t+1) + s
      - MODE
      - RW
@@ -426,7 +443,9 @@ registers at ``16 (t + 1) + offset``.
      - CTRL
      - RW
      - 0
-     - [0] run: write 1 to start, 0 to stop, reads the last value written
+     - [0] run: write 1 to start, 0 to stop, reads the last value written, or
+       0 after a CTRL write that a fabric reset abandoned with its feeder
+       stopped
    * - 16 (t+1) + 6
      - STATUS
      - RO, W1C
@@ -435,7 +454,9 @@ registers at ``16 (t + 1) + offset``.
 
 - Unused bits read 0.
 - ``overflow`` and ``wr_error`` are sticky and are cleared by writing 1 to
-  them. A new event in the same cycle as the clear wins.
+  them. A clearing write clears every event before its request and none
+  after its acknowledge. An event in between stays set or is cleared (the
+  order is free).
 - ``wr_error`` is kept in the fabric domain by the register front end, which
   merges it into STATUS read data. Of the two resets, only the fabric reset
   clears it. Every other register is cleared by the main reset only.
@@ -451,14 +472,18 @@ A CTRL write with run = 1 starts the feeder, whether it was running or not:
    port.
 3. The main side waits until the write port confirms, across the clocks,
    that it holds back writes to exactly those halves.
-4. The feeder fetches its first two words and starts running.
+4. The feeder fetches its first words. From the edge after the first word
+   reaches the B register, operations take words and STATUS shows the feeder
+   running.
 5. The write is acknowledged.
 
 A CTRL write with run = 0 stops the feeder, releases both halves, waits for
-the write port to confirm the release, and is then acknowledged. Operations
-presented on the tile's slices between the request and the acknowledge of a
-CTRL write get a B of 0 or a word of the new window, and where they take a
-word, later operations take the following ones (the order is free). When the
+the write port to confirm the release, and is then acknowledged.
+
+Operations presented on the tile's slices between the request and the
+acknowledge of a CTRL write take, in this order, words that continue the old
+run, a B of 0, and, for a start, the words of the new window from its first,
+one per operation. Operations that got a B of 0 are not counted. When the
 tile's slices are idle from the request to the acknowledge, the first
 operation of each slice after the acknowledge is its operation 0.
 
@@ -516,9 +541,13 @@ Fabric reset alone (``fabric_rst_n``):
 - ``reg_ack`` falls at the effect edge. An access that was not acknowledged
   is abandoned: it may or may not have been performed, and it is not
   acknowledged. A CTRL write that was still waiting for the write port's
-  confirmation leaves its feeder stopped with both halves released. The requester must lower ``reg_req``. After the reset a new
-  request is accepted once ``reg_req`` has been sampled low and the main side
-  has finished or abandoned the old access.
+  confirmation leaves its feeder stopped with both halves released.
+- After the reset a request is served once ``reg_req`` has been sampled low
+  at one edge from the effect edge on, and the main side has finished or
+  abandoned the old access. A requester that lowers ``reg_req`` during the
+  reset can therefore raise it again at any edge from j on. A request that is
+  sampled high at every edge from the effect edge on is not served until
+  ``reg_req`` has fallen.
 - ``wr_error`` bits are cleared.
 
 Both resets together clear everything above. At power-up both resets must be
@@ -588,6 +617,13 @@ on an earlier release gets a different result on 1.4, so software must write
 code 2 where it wants the sum. Integer mode, pass-through, reads, the mode
 register's layout and reset value, latency and throughput are unchanged.
 
+Release 1.5 keeps the function, ports and registers of 1.4 and corrects two
+faults of it. Operations presented while a CTRL write started a feeder took
+its first word three times, and every later operation of the run took the
+word two places behind its count. A register request first sampled high in
+the first cycles after a fabric reset was never acknowledged. Both now behave
+as sections "Feeder start and stop" and "Resets" state.
+
 Software tells the releases apart by REVISION (address 0x01). It reads 0 on
-every release up to 1.3.1, where 0x01 was an unlisted address, and 1 from
-release 1.4. ID is the same on both.
+every release up to 1.3.1, where 0x01 was an unlisted address, 1 on release
+1.4 and 2 from release 1.5. ID is the same on all of them.

@@ -366,12 +366,10 @@ Constraints
 -----------
 
 ``dsp_segment.sdc`` is the flow's SDC, with ``scan_en`` and ``test_mode``
-free. ``dsp_segment_func.sdc`` holds both at 0 and reads it, and
-``dsp_segment_shift.sdc`` holds both at 1 with both clocks at 10 ns. Each
-exception carries its reason in the file. Note that OpenSTA passes no edge
-through a clock gate whose test enable is held at 1, so in shift mode the
-registers behind the gates show as unconstrained in our own sessions, while
-sign-off times them.
+free. ``dsp_segment_func.sdc`` holds both at 0 and reads it.
+``dsp_segment_shift.sdc`` runs both clocks at 10 ns, holds ``test_mode`` at
+1 and gives ``scan_en`` the 5 ns shift budget against both clocks. Each
+exception carries its reason in the file.
 
 Trial results
 -------------
@@ -409,8 +407,9 @@ only, and the clocks are ideal.
 The worst setup paths run from ``scan_en`` to the tiles' ``scan_en`` pins.
 The tile model needs the signal 353 ps before the clock edge, so it must
 arrive by 374 ps, while the input budget alone takes 555 ps and the segment's
-buffer tree adds 291 ps. In functional sign-off ``scan_en`` is held at 0, so these paths exist
-only in the flow's SDC. Next come the paths from ``fab_a_valid`` through the
+buffer tree adds 291 ps. Functional sign-off holds ``scan_en`` at 0 and
+shift mode times it against a 10 ns clock, so these paths were tight only in
+the flow's SDC of the trial. Next come the paths from ``fab_a_valid`` through the
 feeders' combinational logic (-139 ps) and from the west pins to the tiles'
 ``fab_a_valid`` pins (-31 ps). The hold misses on ``casc_out_*`` come from
 the tile model's negative clock-to-output, which a model of a tile without a

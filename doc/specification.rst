@@ -74,7 +74,8 @@ Clocks and modes
 - The two clocks are asynchronous to each other.
 - Setup is checked at SS (0.63 V, 100 C). Hold is checked at SS and FF.
 - The modes are ``func`` and ``shift``. In ``shift`` both clocks run at
-  10 ns with ``scan_en`` and ``test_mode`` at 1.
+  10 ns with ``test_mode`` at 1, and ``scan_en`` is timed against the
+  shift mode's 5 ns port budget.
 
 The clock domains meet only at these crossings:
 
@@ -758,53 +759,19 @@ be tied and unloaded. A group then serves a kind while its cell of that kind
 is free, and every control register must lie within 20 um of a group with a
 free cell of every kind. A change therefore takes its cells from a group
 whose neighbours still cover its registers, which is not always the nearest
-group (section `Cascade subtract (release 1.4)`_).
+group.
 
 The metal-only change procedure is in :doc:`integration`.
 
-Cascade subtract (release 1.4)
-------------------------------
+Cascade subtract
+----------------
 
-Systolic and difference kernels need A x B minus the cascade word. Release
-1.4 gives FP mode ``addend`` code 3 this meaning, and adds a REVISION
-register at 0x01 that reads 1 (:doc:`interface`). Both are made as a
-metal-only change on the spare cells of release 1.3.1's databases, so the
-base layers of both levels are those of release 1.3.1.
-
-The RTL change is ``eco/subtract/rtl.patch``. In each slice the fresh
-addend's bit 31 becomes ``selected_addend[31] ^ (m2_fp & m2_addend == 3 &
-casc_in_valid)``, where ``selected_addend`` is the release 1.3.1 addend
-selection. In gates this is the D input of ``m3_addend[31]``:
-
-- NAND2 of the cascade valid bit and ``m2_addend[1]``,
-- AOI21 of ``m2_addend[0]`` and ``m2_fp``, with B left on the tie-low net,
-  which makes it a second NAND2,
-- NOR2 of the two, which is 1 for code 3 in FP with a valid cascade word,
-- XOR2 of that with the old ``fresh_addend[31]``.
-
-The gates come from one group per slice, ``s0_5`` and ``s1_3``. The nearest
-group to the addend selection of slice 0, ``s0_4``, is not used, because
-without its NAND2, NOR2, AOI21 and XOR2 the clock gate of ``m1_data`` would lie
-22.7 um from a group with those kinds free. With ``s0_5`` and ``s1_3`` used,
-every control register lies within 17.9 um of a group with every kind free.
-
-In the segment, bit 0 of the register file's read data register takes
-``read_value[0] | (command_addr == 8'h01)``. The address registers give
-their bits inverted, and the netlist already decodes ``command_addr[3:0] ==
-1``, so the group ``regfile_1`` beside the address registers gives a NAND2
-and an AOI21 used as a NAND2 for the upper nibble's zero test, a NOR2 to
-combine them, and the AO22 (with B2 on the group's tie-high net) to OR the
-match into the read value.
-
-Integer mode keeps code 3 equal to code 2, since a 64-bit negation of the
-cascade word needs more gates than a slice's groups hold.
-
-Each level's change starts from the released database. The checksums of
-release 1.3.1's final databases and the versions and fingerprint of the
-tools that built them are in ``doc/release_databases.csv``, written by
-``scripts/release_base.py record``. ``make tile-subtract`` and ``make
-segment-subtract`` run ``scripts/release_base.py check`` first and stop
-unless the rebuilt database and the tools match the record.
+Systolic and difference kernels need A x B minus the cascade word, which FP
+mode gives with ``addend`` code 3 (:doc:`interface`). In each slice the
+fresh addend's bit 31 is ``selected_addend[31] ^ (m2_fp & m2_addend == 3 &
+casc_in_valid)``, formed beside the M3 addend selection, so the FP adder and
+its rules are unchanged. Integer mode keeps code 3 equal to code 2. REVISION
+at 0x01 is a constant of the register file's read multiplexer.
 
 Control
 -------
@@ -835,8 +802,11 @@ until the front end has registered it for ``reg_rdata``.
 - While the main side sees the fabric domain in reset, it reloads the record
   from the front end's sequence bit, abandons a pending access, withdraws any
   hold request to the write port and reports idle.
-- After a fabric reset, the front end accepts a request once ``reg_req`` has
-  been seen low and the main side reports idle.
+- A low sample of ``reg_req`` at any edge of a fabric reset arms the front
+  end, and the first edge of the reset clears an arming from before it. After
+  the reset the front end accepts a request once it is armed and the main
+  side reports idle, so a request raised as the reset ends is served and one
+  held high through the whole reset waits for ``reg_req`` to fall.
 - At power-up the record takes its value during the fabric reset, which is
   one reason both resets are asserted together then.
 
@@ -863,6 +833,13 @@ leading slice first needs it and keeps the other slices' lanes in a queue of
 8 entries per slice. B sits in a register at the tile's ``feed_b`` pins before
 the edge that captures A. The pairing rules and the overflow condition are in
 :doc:`interface`, section "Feeders".
+
+A slice counts an operation once its B register holds a word of the run,
+also while the feeder is still fetching its first words, so an operation
+presented during a start takes the word that it sees and the next one takes
+the following word. An operation presented before the first word arrives gets
+a B of 0 and is not counted. The feeder reports running, which ends the
+start's prefetch step, once slice 0 holds its first word.
 
 Interlock
 ~~~~~~~~~
@@ -998,8 +975,9 @@ Sign-off and flow
   configuration that includes its locked limits. The modes are ``func`` and
   ``shift``.
 - Each level has one flow SDC with ``scan_en`` and ``test_mode`` free, and a
-  sign-off SDC per mode that holds them by case analysis. The SDCs are in ps
-  and fF.
+  sign-off SDC per mode. The functional SDC holds both at 0 by case
+  analysis. The shift SDC holds ``test_mode``, a static control, at 1 and
+  times ``scan_en`` with the 5 ns shift budget. The SDCs are in ps and fF.
 - Scan is full scan with chains per clock domain. The chains of each tile run
   south to north, so the segment's four main-clock chains pass through all
   eight tiles, with a lockup latch at each tile's ``scan_out``. The fabric
