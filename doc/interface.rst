@@ -394,15 +394,15 @@ The register port is a four-phase handshake on ``fabric_clk``:
 
 The segment accepts a request only after it has sampled ``reg_req`` low once
 since the last acknowledge, or since the fabric reset took effect (see
-"Resets"). Accesses are
-performed in order, one at a time.
+"Resets"). Accesses are performed in order, one at a time.
 
 At the rated clocks, ``reg_ack`` is sampled high at most 7 ``fabric_clk``
 edges after the first edge that samples ``reg_req`` high while the port can
-accept it (after the fabric reset, edge j + 2 at the earliest), and at most 15 edges for a CTRL write, whose acknowledge also waits
-for the write port's confirmation and, for a start, the first word. These
-bounds allow one extra cycle at each synchronizer. Without that cycle, as in
-RTL simulation, they are 6 and 12.
+accept it (after a fabric reset, edge j + 2 at the earliest), and at most 15
+edges for a CTRL write, whose acknowledge also waits for the write port's
+confirmation and, for a start, the first word. These bounds allow one extra
+cycle at each synchronizer. Without that cycle, as in RTL simulation, they
+are 6 and 12.
 
 Register map
 ~~~~~~~~~~~~

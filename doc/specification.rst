@@ -968,6 +968,13 @@ A formal check (``tests/formal``) proves every output unchanged with
 ``scan_en`` low, with the arithmetic blocks cut to equal free values, and
 the locked testbench passes on the changed RTL.
 
+The freeze moved again, to commit ``dfa0b0f``, for release 1.5: the cascade
+subtract of release 1.4 went from its patch into the slice, REVISION reads
+2, and two faults found by directed tests were mended in the feeder's
+operation count during a start and in the register front end's arming
+around a fabric reset. The frozen testbench in ``tb/`` takes the tests of
+releases 1.4 and 1.5 as patches (``make bench-sources``).
+
 Sign-off and flow
 -----------------
 

@@ -10,46 +10,37 @@ request/acknowledge register port on the fabric clock. The fabric stacks the
 segment up every DSP column, and the cascade runs from one abutted segment
 to the next.
 
-![Routed segment](runs/release_1_4.png)
+![Routed segment](runs/release_1_5.png)
 
 The routed segment (124.8 x 615.9 um, tiles to the east of the strip,
-buffer SRAMs on the west edge), run record `runs/release_1_4.rst`.
+buffer SRAMs on the west edge), run record `runs/release_1_5.rst`.
 
-**Status.** The release to take is 1.4 (commit `400c424`,
-runs/release_1_4.rst). It changes
-FP mode `addend` code 3 to subtract the cascade word and adds a REVISION
-register at 0x01 that reads 1, both on the spare cells of release 1.3.1's
-databases, so only metal and via masks change (tile M1 to M6, segment M1 to
-M4). The change is incompatible for configurations that wrote code 3 in FP
-mode (doc/interface.rst, section "Changes between releases"). `make
-signoff` builds release 1.3.1's databases, stops unless their DEF, Verilog
-and tools match `doc/release_databases.csv`, makes and signs off the tile's
-change, writes its views and then makes and signs off the segment's change.
-The tile's change gave SIGNOFF PASS (also with `--release`), and the
-segment's SIGNOFF OPEN on the macro-overlap 'tool:' row alone, with
-`frozen` passing on both: no cell added, removed, resized or moved, and only
-the touched nets rerouted (20 in the tile, 12 in the segment). The segment
-gives 144.9 mW at TT, +11.7 ps setup at SS, +8.2 ps hold at FF and 1.76% of
-static drop on VDD, as release 1.3.1 did. The segment is not signed off
-while the 'tool:' row stands, and `signoff run --release` fails on it.
+**Status.** The release to take is 1.5 (commit @@COMMIT@@,
+runs/release_1_5.rst), a new layout of both levels. Its RTL is release
+1.4's, with the cascade subtract (FP `addend` code 3) written into the slice
+and two faults of 1.4 mended: operations presented while a CTRL write starts
+a feeder now take its words in order, one per operation, and a register
+request raised as a fabric reset ends is served. REVISION at 0x01 reads 2.
+Both levels' shift modes now time `scan_en`. @@STATUS_RESULTS@@ The segment
+is not signed off while the macro-overlap 'tool:' row stands, and `signoff
+run --release` fails on it.
 
-Release 1.3.1 (`46a07cb`, runs/release_1_3_1.rst) is the base of 1.4 and
-stays buildable from its commit. Release 1.3 added the drop at every phase
-of the bump array, spare cells at both levels (about 1% of each level's
-standard-cell area in fixed groups within 20 um of every control register)
-and the scripted metal-only change stage. Release 1.3.1 changed the
-segment's hold ECO. The segment's setup margin is 1.2 ps under release
-1.2.1's (+12.9 ps), on the fabric-input paths into the feeders, which a
-metal-only change cannot move (runs/release_1_4.rst).
+The metal-only change of release 1.4 (`eco/subtract`, its targets in
+`eco/subtract/subtract.mk`, `scripts/eco_sources.py`,
+`scripts/release_base.py` with `doc/release_databases.csv`,
+`flow/*/eco_subtract.txt` and `signoff/*_subtract.toml`) is no longer built
+and runs at commit `400c424`. The testbench in `tb/` stays as it was frozen,
+and the tests of releases 1.4 and 1.5 are patches that `make
+bench-sources` applies in order to a copy (`eco/subtract/tb.patch`, then
+`changes/release_1_5/tb.patch`). The metal-only change stage and its spare
+cells serve later changes of 1.5's databases.
 
 Every release is named by commit in `doc/releases.csv`, and `make
-release-tags` makes the tags, which a clone does not hold. Release 1.3
-(`681e192`, runs/release_1_3.rst), release 1.2.1 (`5caf7a9`,
-runs/release_1_2_1.rst) and the earlier ones stay buildable from their
-commits. The RTL is frozen at commit `8f172a0`, which moved it from
-`67ff322` for the slice's power change. A formal check proves every output
-unchanged with `scan_en` low, with the arithmetic blocks cut to equal free
-values (`tests/formal`). Figures below name their run records.
+release-tags` makes the tags, which a clone does not hold. Earlier releases
+stay buildable from their commits. A formal check proves every output of
+the slice's power change unchanged with `scan_en` low, with the arithmetic
+blocks cut to equal free values (`tests/formal`). Figures below name their
+run records.
 
 ## Targets
 
