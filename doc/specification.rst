@@ -889,7 +889,8 @@ together.
      - chains within a tile, across tiles and through ``casc_in`` and
        ``casc_out``
    * - ``feeder``
-     - B pairing with unequal slice traffic, wrap, stride and overflow
+     - B pairing with unequal slice traffic, wrap, stride and overflow, and a
+       start and a restart with both slices operating in every cycle
    * - ``write_port``
      - writes during runs, owned and free halves, ``wr_error``
    * - ``regport``
@@ -898,12 +899,15 @@ together.
      - ``rst_n`` alone in mid-traffic, at minimum length, in each cycle of a
        register transfer
    * - ``fabric_reset``
-     - ``fabric_rst_n`` alone, likewise
+     - ``fabric_rst_n`` alone, likewise, and requests raised at set edges
+       around a reset of minimum length
    * - ``resets_together``
      - both resets from a random start state
 
 Each reset run also makes an access in the first cycle after its reset
-ends. Mutants run in CI once the testbench passes, and coverage from RTL
+ends. The tests of releases 1.4 and 1.5 are patches of the frozen testbench
+(``eco/subtract/tb.patch`` and ``changes/release_1_5/tb.patch``), which ``make
+bench-sources`` applies in that order to a copy in ``build/bench``. Mutants run in CI once the testbench passes, and coverage from RTL
 freeze on.
 
 Project scripts cover what sign-off does not measure. ``make signoff`` runs

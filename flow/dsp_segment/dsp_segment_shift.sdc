@@ -90,7 +90,9 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks clk]
 
 # A scan_en arrival counted from one clock reaches the other clock's flops as
-# a crossing. Each flop is timed against its own clock's arrival above, so the
-# crossing only keeps a bound of one shift period.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# a crossing, which would take the functional 1,111 ps bound above. scan_en
+# is bounded instead to one shift period from its pin, its budget included, at
+# every flop and clock gate of either clock. Hold stays checked against each
+# clock's own arrival.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks fabric_clk]
