@@ -38,6 +38,12 @@ from = ["rst_n", "fabric_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into a two-flop synchronizer in its own domain"
 
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "fabric_rst_n"]
+modes = ["shift"]
+reason = "in shift mode test_mode passes both reset pins past their synchronizers to the logic, so the tester drives reset in step with its clocks; the shift SDC bounds each pin to the 5 ns port budget"
+
 # NETLIST STRUCTURE
 [[allow]]
 what = "constant_output"
