@@ -16,7 +16,10 @@ reading of the records of release 1.2.1. CS1 to CS4 come from a review of the
 cascade subtract change of release 1.4 by a reviewer who read the
 requirements, the plan and the interface's slice, cascade and FP sections
 and the specification's spare-cell section, and H1 to H4 from a reading of
-the records of release 1.3.1.
+the records of release 1.3.1. V1 to V3 come from a review of release 1.5's
+feeder, register front end and shift-mode changes, with a sweep of clock
+ratios, phases and request edges around a fabric reset of minimum length on
+the front end and register file in simulation.
 
 Every fix is part of :doc:`specification` or :doc:`interface`. A finding is
 open until the run that covers it has passed. Testbench runs are named by
@@ -519,4 +522,41 @@ their ``+test`` argument. A cover that does not exist yet is marked planned.
        release.
      - the worst-path tables of releases 1.2.1, 1.3.1 and 1.4
      - stated; not recovered
-
+   * - V1
+     - With ``clk`` at 2 or 3 times the ``fabric_clk`` period, a write in
+       flight when a 4-edge fabric reset starts, and a new request raised at
+       any edge from k + 3 to k + 7, the main side sees the reset while its
+       synchronized sequence bit still holds the old request's value. It
+       loads ``served`` from that bit, so the new request's bit reads as
+       served, and ``reg_ack`` rises before the access is performed (330 of
+       1,764 cases; release 1.4 failed only at k + 7).
+     - high
+     - A known fix is to load ``served`` with 0, the front end's reset value
+       of its sequence bit, while the main side sees the fabric reset. It
+       needs a new layout and is not in release 1.5. The interface requires
+       ``clk`` to run at least as fast as ``fabric_clk`` around a fabric
+       reset, where the sweep found no fault (0.25 to 1.5 times the
+       ``fabric_clk`` period).
+     - the review's sweep with the fix in a copy of ``register_file.sv``
+       (no fault); planned: a testbench run at a slow ``clk``
+     - open
+   * - V2
+     - With ``clk`` at 5 times the ``fabric_clk`` period, a write
+       acknowledged before a 4-edge fabric reset is performed again, because
+       the main side sees the reset for one edge only, at which its
+       synchronized sequence bit is still 1. Release 1.4 does the same.
+     - medium
+     - The fix of V1 covers it, and the interface's clock rule of V1
+       excludes the case.
+     - the review's sweep with the fix (no fault)
+     - open
+   * - V3
+     - The flop that delays the fabric reset for the front end's arming is
+       not reset, so at power-up with ``reg_req`` high through the reset the
+       arming takes an unknown or arbitrary value, and a request high
+       through the whole reset can be served.
+     - low
+     - The interface requires ``reg_req`` low at one edge of the fabric
+       reset at power-up, as a requester that starts idle gives it.
+     - ``scripts/four_state.py`` (``reg_req`` low at power-up)
+     - closed by the stated rule

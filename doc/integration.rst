@@ -267,9 +267,10 @@ Clocks
 ``clk`` and ``fabric_clk`` are asynchronous, and every crossing between them
 is synchronized inside the segment. The chip declares them as asynchronous
 clock groups and times no path between them. Each clock may run at any
-frequency up to its rated one, in any ratio and phase to the other. Either
-clock may stop outside a reset. Work that crosses to it waits until it runs
-again. The segment closed with 33 ps
+frequency up to its rated one, in any phase to the other, but ``clk`` must
+run at least as fast as ``fabric_clk`` around a fabric reset
+(:doc:`interface`, section "Segment ports"). Either clock may stop outside a
+reset. Work that crosses to it waits until it runs again. The segment closed with 33 ps
 setup and 8 ps hold uncertainty on ``clk`` and 67 ps and 8 ps on
 ``fabric_clk``, so the chip's jitter at the pins must stay within these.
 
@@ -279,9 +280,8 @@ west edge. The south edge of every segment but the lowest faces the segment
 below, so the chip reaches both pins from the west, where M4 and M6 run
 straight onto them.
 
-The insertion delay from ``clk`` to the latest register is 551.4 ps at SS in
-flat timing of the routed segment, against the specification's 600 ps
-(run record "Segment power recovery"). The
+The insertion delay from ``clk`` to the latest register is 559.0 ps at SS in
+flat timing of the routed segment, against the specification's 600 ps. The
 Liberty models contain the segment's own tree from the clock pins to the
 registers, so the chip balances its column tree to the segments' clock pins
 only.
@@ -308,8 +308,8 @@ see the same arrival also clock their cascade flops together. Any skew that the 
 between the ``clk`` pins of neighbours comes out of the stack's margin.
 
 The two-instance stack on the Liberty models (``make segment-stack``) gives
-+536.2 ps of cascade setup slack at SS and +116.3 ps of hold slack at FF, with
-both ``clk`` pins at the same arrival (run record "Segment power recovery"). The models' clock-to-output on ``casc_out_*`` meets flat timing
++557.9 ps of cascade setup slack at SS and +114.6 ps of hold slack at FF, with
+both ``clk`` pins at the same arrival. The models' clock-to-output on ``casc_out_*`` meets flat timing
 within 10 ps (see the last section). The column tree should give neighbouring
 segments matched arrival, since any skew between their ``clk`` pins comes out
 of these margins.
@@ -386,8 +386,11 @@ the tester controls reset in capture. Clock gates take their test enable from
 ``clk`` and ``fabric_clk``, counted from that edge's mean arrival at the
 segment's registers (@@SCAN_ARRIVAL@@ after the clock pin at SS). It is then
 stable for at least 5 ns before the next edge, and until that edge has
-reached the registers. Sign-off times it so in shift mode at SS and FF, with
-@@SCAN_SLACK@@ (run record "Release 1.5").
+reached the registers. Sign-off times it in shift mode at SS and FF, hold
+against each clock's arrival and setup as a bound of one shift period from
+the pin, budget included. The least margins are +3,136 ps of setup at SS and
++46.5 ps of hold at FF in the segment, and +4,497 ps and +9.3 ps inside the
+tile (run record "Release 1.5").
 
 Each main chain runs from its ``scan_in`` pin through the same chain of
 ``u_tile[0]`` to ``u_tile[7]``, linked tile to tile as in the RTL, and then
@@ -405,7 +408,7 @@ the next, to ``scan_out[4]``. ``flow/dsp_segment/scan_stitch.tcl`` builds
 all five chains and writes their order to ``scan_chains.txt`` in the flow's
 reports.
 
-.. list-table:: Chains in the final database of the closure run
+.. list-table:: Chains in the final database of release 1.5
    :header-rows: 1
 
    * - Chain
@@ -416,8 +419,8 @@ reports.
    * - 0
      - ``clk``
      - 799
-     - 1,384
-     - 7,776
+     - 1,385
+     - 7,777
    * - 1
      - ``clk``
      - 799
@@ -426,8 +429,8 @@ reports.
    * - 2
      - ``clk``
      - 799
-     - 1,392
-     - 7,784
+     - 1,391
+     - 7,783
    * - 3
      - ``clk``
      - 800
@@ -436,16 +439,15 @@ reports.
    * - 4
      - ``fabric_clk``
      -
-     - 186
-     - 186
+     - 187
+     - 187
 
-That database was stitched before the order above, with each row's segment
-flops ahead of its tile. The new stitch keeps the same flops in each chain,
-so the lengths hold, but a rebuilt database's own report is the reference.
 Every scan flop has an inverting output only, so a chain inverts once per
-flop. All five counts are even, so a chain unloads the values it was loaded
-with. ``scripts/scan_shift.py`` shifted through all five chains of the routed
-netlist of that run.
+flop. Chains 0, 2 and 4 have odd counts and unload the inverse of what they
+were loaded with, and chains 1 and 3 unload it unchanged.
+``scripts/scan_shift.py`` shifted through all five chains of the routed
+netlist (run record "Release 1.5"), and a rebuilt database's own
+``scan_chains.txt`` is the reference.
 
 Spare cells and metal-only changes
 ----------------------------------

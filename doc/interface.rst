@@ -122,9 +122,13 @@ Segment ports
      -
      - row driver outputs (not timed)
 
-Each clock may run at any frequency up to its rated one, in any ratio and
-phase to the other. Either clock may stop outside a reset. Work that crosses
-to it waits until it runs again.
+Each clock may run at any frequency up to its rated one, in any phase to
+the other. ``clk`` must run at least as fast as ``fabric_clk`` around a
+fabric reset. With a slower ``clk``, the main side can take the front end's
+sequence bit as served, so a request raised as the reset ends may be
+acknowledged before it is performed, and an acknowledged access may be
+performed again. Either clock may stop outside a reset. Work that crosses to
+it waits until it runs again.
 
 ``scan_out`` is low in the RTL. Scan chains are stitched by the flow.
 
@@ -551,7 +555,8 @@ Fabric reset alone (``fabric_rst_n``):
 - ``wr_error`` bits are cleared.
 
 Both resets together clear everything above. At power-up both resets must be
-asserted together.
+asserted together, and ``reg_req`` must be sampled low at one edge of the
+fabric reset at least.
 
 Tile ports
 ----------

@@ -46,39 +46,45 @@ run records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, tile | 1,111 ps | sign-off of the changed tile: +18.3 ps setup (worst corner, FF; +28.3 ps at SS), +6.4 ps hold at FF | runs/release_1_4.rst (clean run of the release commit) |
-| Main clock at SS, segment | 1,111 ps | sign-off of the changed segment: +11.7 ps setup, +8.2 ps hold (both modes, SS to FF); flat timing: +13.4 ps setup at SS, +6.5 ps hold at FF | runs/release_1_4.rst (clean run of the release commit) |
-| Power at TT on the workload | segment at most 148 mW (10% below release 1.1) | changed segment 144.9 mW (164.4 mW in release 1.1); changed tile 10.50 mW (12.94 mW) | runs/release_1_4.rst (clean run of the release commit) |
+| Main clock at SS, tile | 1,111 ps | tile sign-off: +34.3 ps setup at SS (+17.4 ps at the worst corner, FF, shift), +7.6 ps hold at FF | runs/release_1_5.rst (run of the release commit) |
+| Main clock at SS, segment | 1,111 ps | segment sign-off: @@SEG_SLACK@@; flat timing: +8.1 ps setup at SS, +7.6 ps hold at FF | runs/release_1_5.rst (run of the release commit) |
+| `scan_en` in shift mode, both levels | setup and hold at SS and FF with the 5 ns budget | tile +4,497 ps setup at SS, +9.3 ps hold at FF; segment @@SCAN_EN@@ | runs/release_1_5.rst (run of the release commit) |
+| Power at TT on the workload | segment at most 148 mW (10% below release 1.1) | segment @@SEG_POWER@@ mW (164.4 mW in release 1.1); tile 10.46 mW (12.94 mW) | runs/release_1_5.rst (run of the release commit) |
 | FMA latency, operand registers to result port | at most 8 cycles | 7 cycles | doc/interface.rst, testbench |
 | Throughput | 16 FMA per cycle | 16.0 per cycle (`FIGURE fma_per_cycle`) | testbench run `workload` |
-| Tile utilization (core less notch) | 58% | 58.7%, spare cells included | runs/release_1_4.rst (clean run of the release commit) |
-| SLVT share | at most 28% | 13.1% of the whole macro (256,568 cells); tile 14.6% | runs/release_1_4.rst (clean run of the release commit) |
-| Spare cells | about 1% of each level's cell area, every control register within 20 um of a group with each kind free | tile 18 groups, 37.5 um2 (0.99%), 8 cells used by release 1.4, farthest register 17.9 um; segment 20 groups, 41.7 um2 (0.99%), 4 used, 17.1 um | runs/release_1_4.rst (clean run of the release commit) |
+| Tile utilization (core less notch) | 58% | 57.8%, spare cells included | runs/release_1_5.rst (run of the release commit) |
+| SLVT share | at most 28% | 12.7% of the whole macro (252,085 cells); tile 14.3% | runs/release_1_5.rst (run of the release commit) |
+| Spare cells | about 1% of each level's cell area, every control register within 20 um of a group with each kind free | tile 18 groups, 37.5 um2 (1.00%), farthest register 11.6 um; segment 20 groups, 41.7 um2 (0.99%), 18.8 um; none used | runs/release_1_5.rst (run of the release commit) |
 | Tile outline | about 4:3 | 100 x 75 um | runs/tile_outline.rst |
 | Segment outline | about 5:1, at most 82,130 um2 | 124.768 x 615.936 um (4.94), 76,849 um2 | runs/area_recovery.rst |
 | Channel between tiles | at most 10 um | 1.992 um (south margin 1.152 um, north 0.840 um) | runs/area_recovery.rst |
-| Clock insertion at SS | at most 600 ps | 567.0 ps, flat timing of the routed segment (tile pins 306.9 ps against the 320 ps share, tiles 260.2 ps against 270) | runs/release_1_4.rst (clean run of the release commit) |
-| Clock skew | within 100 ps | 59.9 ps at SS (clk, flat timing), 34.4 ps (fabric_clk); segment registers within 15.7 / 13.6 / 14.4 ps (SS, TT, FF) of the tiles' mean arrival | runs/release_1_4.rst (clean run of the release commit) |
-| Cascade flops | within 30 ps at every corner | flat timing of the segment 13.5 / 10.8 / 9.6 ps (SS, TT, FF); tile 7.5 / 5.5 / 4.5 ps | runs/release_1_4.rst (clean run of the release commit) |
-| Static IR drop | at most 3% (1% tile, 2% segment), at every bump phase | tile 0.28%; segment VDD 1.76%, VSS 1.67%, each at its worst phase | runs/release_1_3_1.rst (clean run of the release commit) |
-| Liberty against flat timing | within 10 ps | changed segment's models and changed tile's views: every compared arc within 10 ps at SS, TT and FF | runs/release_1_4.rst (clean run of the release commit) |
-| Two-instance stack | setup and hold met at SS and FF | cascade setup +547.1 ps (SS), hold +114.9 ps (FF), on the changed segment's views | runs/release_1_4.rst (clean run of the release commit) |
-| Metal-only change | a functional change on the spares, signed off with `frozen` at every target | cascade subtract and REVISION: tile SIGNOFF PASS (and with `--release`), segment OPEN on the macro-overlap row alone; 0 cells added, removed, resized or moved; only the touched nets rerouted (20 and 12) | runs/release_1_4.rst (clean run of the release commit) |
+| Clock insertion at SS | at most 600 ps | 559.0 ps, flat timing of the routed segment (tile pins 296.6 ps against the 320 ps share, tiles 262.4 ps against 270) | runs/release_1_5.rst (run of the release commit) |
+| Clock skew | within 100 ps | 66.5 ps at SS (clk, flat timing), 47.3 ps (fabric_clk); segment registers within 18.2 / 14.5 / 14.9 ps (SS, TT, FF) of the tiles' mean arrival | runs/release_1_5.rst (run of the release commit) |
+| Cascade flops | within 30 ps at every corner | flat timing of the segment 13.2 / 9.9 / 8.2 ps (SS, TT, FF); tile 7.2 / 5.4 / 4.2 ps | runs/release_1_5.rst (run of the release commit) |
+| Static IR drop | at most 3% (1% tile, 2% segment), at every bump phase | tile 0.25%; segment @@SEG_IR@@ | runs/release_1_5.rst (run of the release commit) |
+| Liberty against flat timing | within 10 ps | segment's models and tile's views: every compared arc within 10 ps at SS, TT and FF | runs/release_1_5.rst (run of the release commit) |
+| Two-instance stack | setup and hold met at SS and FF | cascade setup +557.9 ps (SS), hold +114.6 ps (FF) | runs/release_1_5.rst (run of the release commit) |
 
 ## Layout of the repository
 
 - `rtl/`: SystemVerilog RTL, one module per file (`dsp_segment`, `dsp_tile`,
   `dsp_slice` and their units).
-- `tb/`: the self-checking testbench of `dsp_segment` (twelve runs).
+- `tb/`: the self-checking testbench of `dsp_segment` (twelve runs), as it
+  was frozen; later tests are patches (`eco/subtract/tb.patch`,
+  `changes/release_1_5/tb.patch`) applied to a copy by `make bench-sources`.
 - `model/`: the bit-exact Python reference model and the vector generator.
 - `tests/`: model and hand-off tests, generated vectors (`tests/cases/`),
   and the formal check of the slice's power change (`tests/formal`, outside CI).
 - `models/`, `views/`: simulation models of the SRAM and the row driver,
   and the row driver's LEF and Liberty.
-- `eco/`: release 1.4's change as patches to the RTL, the model, its tests
-  and the testbench, and the planted mistakes of its sign-off.
+- `eco/`: release 1.4's metal-only change (patches, planted mistakes and
+  its make targets in `eco/subtract/subtract.mk`), which runs at `400c424`;
+  its testbench patch is still applied.
+- `changes/`: the testbench patch of release 1.5 and the planted mistakes of
+  both levels' sign-off.
 - `flow/`: ORFS configurations, constraints and hooks of both levels, and
-  the metal-only change stage with its ECO lists.
+  the metal-only change stage with the ECO lists of the rehearsals of
+  releases 1.3 and 1.3.1 and of the change of release 1.4.
 - `signoff/`: sign-off configuration of each level.
 - `scripts/`: the project's own sign-off scripts (flat timing and clock
   figures, scan shift and four-state simulations, floorplan and scan
@@ -101,42 +107,37 @@ for what it judges.
 ## Tests
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
-runs the model tests, the vector check, the testbench, the mutants, the
-coverage, the patched testbench of release 1.4 on the patched RTL with the
-patched model's tests (`make subtract-bench`), the tile flow through
+runs the model tests, the vector check, the testbench (with the patches of
+releases 1.4 and 1.5), the mutants, the coverage, the tile flow through
 placement, the early sign-off check of the placed tile, the floorplan check,
 and the segment's synthesis with its early sign-off check, and ends with a
-line `ci: N passed, N failed`. It took 14 minutes on 15 cores in a clean
-clone of `a58a76c` ("ci: 10 passed, 0 failed"), and 24 minutes at
-`841dc04` beside the last hour of a clean `make signoff`.
+line `ci: N passed, N failed`. It took 22 minutes on 15 cores in a clean
+clone of `ec64434` ("ci: 9 passed, 0 failed"), beside a sign-off run of the
+segment.
 
 `make signoff` rebuilds both levels to GDS from a clean checkout, runs
-`signoff run` on the tile and then the segment, makes release 1.4's change
-on each level and signs it off (the tile's before the segment's), then runs
-the project's own scripts on the changed design, listed in the
-specification's verification section, and last `make handoff-subtract`. It
-takes hours and runs outside CI (runs/release_1_4.rst). Where the command itself cannot serve the design, the item
-stands in `signoff/pending` with a reason that starts with `tool:`, and a
-project script stands in for it.
+`signoff run` on the tile and then the segment, then the project's own
+scripts, listed in the specification's verification section, and last `make
+handoff`. It takes hours and runs outside CI (runs/release_1_5.rst). Where
+the command itself cannot serve the design, the item stands in
+`signoff/pending` with a reason that starts with `tool:`, and a project
+script stands in for it.
 
 The sign-off command's macro-overlap item compares bounding boxes, so each
 row driver in its tile's notch reads as an overlap. That item stays open as
 a `tool:` row, and `scripts/check_floorplan.py` stands in for it.
 
 Other targets: `make bench`, `make mutants`, `make coverage`, `make
-tile-place`, `make handoff` (GDS, LEF, Liberty, netlist, SPEF and one SDC
-for each mode and corner of the final segment in `build/handoff`, with a
-checksum manifest; it needs the segment's sign-off to have run, and compares
-its SDCs with the project's on every port), `make handoff-compare`,
-`make -f flow/dsp_tile/tile.mk tile-views-flat`, `make -f
+bench-sources`, `make tile-place`, `make handoff` (GDS, LEF, Liberty,
+netlist, SPEF and one SDC for each mode and corner of the final segment in
+`build/handoff`, with a checksum manifest; it needs the segment's sign-off to
+have run, and compares its SDCs with the project's on every port), `make
+handoff-compare`, `make -f flow/dsp_tile/tile.mk tile-views-flat`, `make -f
 flow/dsp_tile/tile.mk tile-port-cells` (every port cell of the routed tile
 within 10 um of its pin), `make -f flow/dsp_tile/tile.mk tile-spares` and
 `make segment-spares` (every spare group complete, fixed and unused, and
-within 20 um of every control register), `make tile-subtract` and `make
-segment-subtract` (release 1.4's change, after `make subtract-sources`,
-which applies the patches in `eco/subtract` to a copy of the sources),
-`make tile-eco` and `make segment-eco` (a metal-only change on the spares
-by an ECO list, from the database just built or with `ECO_BASE_COMMIT` from
-a release's commit; the rehearsals of releases 1.3 and 1.3.1, which no
-longer run in `make signoff`; see the integration notes), `make eco-refusals`, and `make release-tags` (tags
+within 20 um of every control register), `make tile-eco` and `make
+segment-eco` (a metal-only change on the spares by an ECO list, from the
+database just built or with `ECO_BASE_COMMIT` from a release's commit; see
+the integration notes), `make eco-refusals`, and `make release-tags` (tags
 from `doc/releases.csv`, since a clone holds none).
