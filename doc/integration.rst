@@ -79,8 +79,8 @@ is part of the figure:
   SDC's derates.
 
 The cascade's output budget of 555 ps, for example, becomes
-``set_output_delay -clock clk -max -24.4301`` at SS, and its hold budget of
-0 ps becomes ``-min -478.1305``. A comment in each SDC lists its reference
+``set_output_delay -clock clk -max -18.0317`` at SS, and its hold budget of
+0 ps becomes ``-min -473.8261``. A comment in each SDC lists its reference
 registers and their arrivals, and the SDC ends in the same reset bounds and
 crossing exceptions as the project's.
 
@@ -96,7 +96,7 @@ corner, database with checksum and SPEF, and ``scripts/handoff.py`` takes
 only SDCs resolved from the database that it hands off. ``make handoff``
 therefore needs the segment's sign-off to have finished.
 
-Release 1.1 gives the same reference registers in both modes:
+Release 1.5 gives the same reference registers in both modes:
 
 .. list-table::
    :header-rows: 1
@@ -108,36 +108,36 @@ Release 1.1 gives the same reference registers in both modes:
      - Early arrival (ps)
    * - SS
      - ``clk``
-     - ``u_feeder[4].g_slice[1].g_entry[2].word[26]$_DFF_P_``
-     - 579.43
-     - 478.13
+     - ``u_feeder[2].g_slice[0].g_entry[0].word[15]$_DFF_P_``
+     - 573.03
+     - 473.83
    * - SS
      - ``fabric_clk``
-     - ``u_write_port.wr_error[3]$_SDFF_PN0_``
-     - 446.53
-     - 395.70
+     - ``u_write_port.u_hold_sync[9].stage_1$_DFF_P_``
+     - 448.79
+     - 398.87
    * - TT
      - ``clk``
-     - ``u_feeder[6].g_slice[1].g_entry[6].word[7]$_DFF_P_``
-     - 451.25
-     - 372.67
+     - ``u_feeder[6].g_slice[0].g_entry[1].word[2]$_DFF_P_``
+     - 446.36
+     - 367.91
    * - TT
      - ``fabric_clk``
-     - ``u_write_port.ram_wdata[11]$_DFF_P_``
-     - 333.47
-     - 293.30
+     - ``u_write_port.ram_wdata[5]$_DFF_P_``
+     - 337.50
+     - 296.97
    * - FF
      - ``clk``
-     - ``u_config[4].feed_stride[2]$_DFF_P_``
-     - 378.78
-     - 312.09
+     - ``u_feeder[6].g_slice[0].g_entry[1].word[5]$_DFF_P_``
+     - 374.67
+     - 307.81
    * - FF
      - ``fabric_clk``
-     - ``u_write_port.buffer_mask[1]$_DFF_P_``
-     - 266.53
-     - 234.92
+     - ``u_write_port.ram_wdata[41]$_DFF_P_``
+     - 271.14
+     - 238.98
 
-These are the registers that sign-off's own sessions of release 1.1 took as
+These are the registers that sign-off's own sessions of release 1.5 took as
 reference at each corner. The figures hold for the segment's netlist and
 SPEF, timed with propagated clocks and the SDC's derates. They are not meant
 for the Liberty models, and a run with other derates moves the arrivals, so
@@ -210,12 +210,9 @@ The largest difference, 0.0010 ps on setup in shift mode, comes from writing
 the figures to 0.1 fs and from the timer's single-precision times, which are
 near 5 ns on the shift budgets. A hand-off SDC whose cascade and scan output
 figures were moved by 0.2 ps on purpose failed the comparison at SS.
-In ``make signoff`` of ``1753beb`` the comparison on that run's database
-gave 0.0010 ps at most (shift, SS, setup at ``reg_rdata[2]``), and in that
-of ``5caf7a9`` (release 1.2.1) 0.0010 ps at most (shift, SS, setup at
-``casc_out_data[0]``). The reference
-registers above are release 1.1's, and each hand-off SDC lists its own in a
-comment.
+In the release run of 1.5 the comparison gave 0.0010 ps at most (shift,
+SS, setup at ``casc_out_data[26]``), with ``scan_en`` timed in shift mode.
+Each hand-off SDC lists its reference registers in a comment.
 
 Outline and abutment
 --------------------
@@ -384,7 +381,9 @@ the tester controls reset in capture. Clock gates take their test enable from
 
 ``scan_en`` may change only within the first 5 ns after a rising edge of
 ``clk`` and ``fabric_clk``, counted from that edge's mean arrival at the
-segment's registers (@@SCAN_ARRIVAL@@ after the clock pin at SS). It is then
+segment's registers (at SS 474 to 573 ps after the edge at the ``clk`` pin
+and 399 to 449 ps at the ``fabric_clk`` pin, early and late, as each hand-off
+SDC lists). It is then
 stable for at least 5 ns before the next edge, and until that edge has
 reached the registers. Sign-off times it in shift mode at SS and FF, hold
 against each clock's arrival and setup as a bound of one shift period from
@@ -608,19 +607,18 @@ These figures rest on estimates or stand in ``signoff/pending``:
   has no layout in the kit.
 - The row driver's views are our own stand-in, as described above.
 - The Liberty models meet flat timing of the routed segment within 10 ps on
-  every compared arc at SS, TT and FF (run record "Segment power recovery").
+  every compared arc at SS, TT and FF.
   Twenty tied or unread ``reg_rdata`` and ``reg_wdata`` bits have no arc.
 - The segment's sign-off reads the tiles through their own Liberty views.
   Those views carry one table an arc, and the segment's SDCs give the tile an
   early derate of 0.90 on them, the ratio that flat timing shows along the
   tile's early paths (run record "Tile views without the SDC's output
   loads"). With it they meet flat timing within 10 ps at SS, TT and FF: no
-  arc is more than 4.3 ps easier in the views than flat (release 1.2.1).
-  The views lump the wire of each port's net into the pin's capacitance, so
-  the tile keeps every port cell within 10 um of its pin (6.4 um at most in
-  release 1.2.1, the largest output pin capacitance 0.72 fF). In release
-  1.2, whose output buffers stood up to 58 um from their pins, seven late
-  ``fab_result`` arcs at SS were up to 18.7 ps easier than flat.
+  arc is more than 4.0 ps easier in the views than flat. The views lump the
+  wire of each port's net into the pin's capacitance, so the tile keeps every
+  port cell within 10 um of its pin (6.0 um at most). In release 1.2, whose
+  output buffers stood up to 58 um from their pins, seven late ``fab_result``
+  arcs at SS were up to 18.7 ps easier than flat.
 - The static drop is 1.76% on VDD and 1.67% on VSS at the worst
   phase of each rail, on a bump plan that is an assumption of these notes,
   not the chip's.

@@ -436,3 +436,28 @@ figure.
        start for the judged database; both fixed, second pass; tile change
        SIGNOFF PASS, segment change OPEN on macros alone; 144.91 mW, VDD
        1.76%, VSS 1.67%
+   * - :doc:`release_1_5` working build, ``dfa0b0f`` to ``c3b51de``
+     - both
+     - new layout of both levels, tile sign-off, segment sign-off
+     - +8.1 (flat, SS), +9.4 (segment), +17.4 (tile)
+     - 0
+     - +7.6 (flat, FF), +8.0 (segment), +7.6 (tile)
+     - 0
+     - none beyond a stock block's
+     - tile everything but ``record`` (run without ``--record``); segment
+       FAIL on ``exceptions`` (two shift-mode exceptions through
+       ``scan_en`` that sign-off's audit matches to no path) and
+       ``crossings`` (reset pins in shift mode), besides ``levels`` and
+       ``record`` of a working run; 144.58 mW
+   * - :doc:`release_1_5` release run, ``make signoff`` from ``c3b51de``,
+       second pass at ``b253434``
+     - both
+     - both levels rebuilt, sign-off, project scripts and hand-off, in two
+       passes
+     - @@ROW_SETUP@@
+     - 0
+     - @@ROW_HOLD@@
+     - 0
+     - none beyond a stock block's
+     - @@ROW_NOTE@@
+

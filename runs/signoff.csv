@@ -1,23 +1,23 @@
 name,figure,value
-dsp_segment,bench_cycles,2996
+dsp_segment,bench_cycles,2980
 dsp_segment,bench_fma_per_cycle,16
 dsp_segment,bench_slices,16
-dsp_segment,bench_window_end_ns,3198
-dsp_segment,bench_window_start_ns,1198.2
-dsp_segment,cell_area_um2,4225.66
+dsp_segment,bench_window_end_ns,3180.2
+dsp_segment,bench_window_start_ns,1180.4
+dsp_segment,cell_area_um2,4215.05
 dsp_segment,core_area_um2,76789.9
 dsp_segment,die_area_um2,76849.1
-dsp_segment,excepted_endpoints,418
-dsp_segment,exceptions,20
+dsp_segment,excepted_endpoints,18180
+dsp_segment,exceptions,21
 dsp_segment,fma_per_slice_cycle,1
-dsp_segment,hold_slack_ns,0.008159
-dsp_segment,max_delays_ns,6.666
+dsp_segment,hold_slack_ns,0.008016
+dsp_segment,max_delays_ns,16.666
 dsp_segment,period_ns,1.111
-dsp_segment,power_mw,144.892
-dsp_segment,setup_slack_ns,0.011664
-dsp_segment,synth_cells,18789
-dsp_segment,timed_endpoints,31282
-dsp_segment,wire_length_um,249504
+dsp_segment,power_mw,144.575
+dsp_segment,setup_slack_ns,0.009447
+dsp_segment,synth_cells,18809
+dsp_segment,timed_endpoints,37206
+dsp_segment,wire_length_um,246834
 dsp_segment-eco,bench_cycles,2996
 dsp_segment-eco,bench_fma_per_cycle,16
 dsp_segment-eco,bench_slices,16
@@ -56,23 +56,23 @@ dsp_segment-subtract,setup_slack_ns,0.011664
 dsp_segment-subtract,synth_cells,18820
 dsp_segment-subtract,timed_endpoints,31282
 dsp_segment-subtract,wire_length_um,249533
-dsp_tile,bench_cycles,2996
+dsp_tile,bench_cycles,2980
 dsp_tile,bench_fma_per_cycle,16
 dsp_tile,bench_slices,16
-dsp_tile,bench_window_end_ns,3198
-dsp_tile,bench_window_start_ns,1198.2
-dsp_tile,cell_area_um2,3813.38
+dsp_tile,bench_window_end_ns,3180.2
+dsp_tile,bench_window_start_ns,1180.4
+dsp_tile,cell_area_um2,3753.05
 dsp_tile,core_area_um2,7102.78
 dsp_tile,die_area_um2,7500
 dsp_tile,excepted_endpoints,0
-dsp_tile,exceptions,4
-dsp_tile,hold_slack_ns,0.006426
+dsp_tile,exceptions,3
+dsp_tile,hold_slack_ns,0.007565
 dsp_tile,period_ns,1.111
-dsp_tile,power_mw,10.4983
-dsp_tile,setup_slack_ns,0.018519
-dsp_tile,synth_cells,25788
-dsp_tile,timed_endpoints,12910
-dsp_tile,wire_length_um,131537
+dsp_tile,power_mw,10.4571
+dsp_tile,setup_slack_ns,0.017379
+dsp_tile,synth_cells,25159
+dsp_tile,timed_endpoints,16157
+dsp_tile,wire_length_um,130065
 dsp_tile-eco,bench_cycles,2996
 dsp_tile-eco,bench_fma_per_cycle,16
 dsp_tile-eco,bench_slices,16

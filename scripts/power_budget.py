@@ -99,7 +99,9 @@ def read_table(path):
                 values = [float(field) * 1e3 for field in fields[2:]]
             except ValueError:
                 raise BudgetError(f"{path} line {number} cannot be parsed: {line.strip()!r}") from None
-            if not all(math.isfinite(value) and value >= 0 for value in values):
+            # Liberty internal power tables hold negative entries for some
+            # arcs, so only the internal column may fall below zero.
+            if not all(math.isfinite(value) for value in values) or min(values[1:]) < 0:
                 raise BudgetError(f"{path} line {number} has a value that is not a power: {line.strip()!r}")
             if abs(sum(values[:3]) - values[3]) > 1e-9 + 1e-6 * values[3]:
                 raise BudgetError(f"{path} line {number}: the parts do not add up to total_w")

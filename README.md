@@ -15,13 +15,19 @@ to the next.
 The routed segment (124.8 x 615.9 um, tiles to the east of the strip,
 buffer SRAMs on the west edge), run record `runs/release_1_5.rst`.
 
-**Status.** The release to take is 1.5 (commit @@COMMIT@@,
+**Status.** The release to take is 1.5 (commit `b253434`,
 runs/release_1_5.rst), a new layout of both levels. Its RTL is release
 1.4's, with the cascade subtract (FP `addend` code 3) written into the slice
 and two faults of 1.4 mended: operations presented while a CTRL write starts
 a feeder now take its words in order, one per operation, and a register
 request raised as a fabric reset ends is served. REVISION at 0x01 reads 2.
-Both levels' shift modes now time `scan_en`. @@STATUS_RESULTS@@ The segment
+Both levels' shift modes now time `scan_en`. In the run of the release commit the tile gave
+SIGNOFF PASS and the segment SIGNOFF OPEN on the macro-overlap 'tool:' row
+alone, after a second pass for two shift-mode constraint fixes, and every
+project script passed (runs/release_1_5.rst). The segment gives 144.6 mW at
+TT, +9.4 ps setup at SS, +8.0 ps hold at FF and 1.76% of static drop on VDD.
+The register port's rules around a fabric reset need `clk` at least as fast
+as `fabric_clk` (doc/design_review.rst, V1 and V2, open). The segment
 is not signed off while the macro-overlap 'tool:' row stands, and `signoff
 run --release` fails on it.
 
@@ -47,9 +53,9 @@ run records.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Main clock at SS, tile | 1,111 ps | tile sign-off: +34.3 ps setup at SS (+17.4 ps at the worst corner, FF, shift), +7.6 ps hold at FF | runs/release_1_5.rst (run of the release commit) |
-| Main clock at SS, segment | 1,111 ps | segment sign-off: @@SEG_SLACK@@; flat timing: +8.1 ps setup at SS, +7.6 ps hold at FF | runs/release_1_5.rst (run of the release commit) |
-| `scan_en` in shift mode, both levels | setup and hold at SS and FF with the 5 ns budget | tile +4,497 ps setup at SS, +9.3 ps hold at FF; segment @@SCAN_EN@@ | runs/release_1_5.rst (run of the release commit) |
-| Power at TT on the workload | segment at most 148 mW (10% below release 1.1) | segment @@SEG_POWER@@ mW (164.4 mW in release 1.1); tile 10.46 mW (12.94 mW) | runs/release_1_5.rst (run of the release commit) |
+| Main clock at SS, segment | 1,111 ps | segment sign-off: +9.4 ps setup at SS, +8.0 ps hold at FF (both modes, SS to FF); flat timing: +8.1 ps setup at SS, +7.6 ps hold at FF | runs/release_1_5.rst (run of the release commit) |
+| `scan_en` in shift mode, both levels | setup and hold at SS and FF with the 5 ns budget | tile +4,497 ps setup at SS, +9.3 ps hold at FF; segment +3,136 ps setup at SS, +46.5 ps hold at FF | runs/release_1_5.rst (run of the release commit) |
+| Power at TT on the workload | segment at most 148 mW (10% below release 1.1) | segment 144.6 mW (164.4 mW in release 1.1); tile 10.46 mW (12.94 mW) | runs/release_1_5.rst (run of the release commit) |
 | FMA latency, operand registers to result port | at most 8 cycles | 7 cycles | doc/interface.rst, testbench |
 | Throughput | 16 FMA per cycle | 16.0 per cycle (`FIGURE fma_per_cycle`) | testbench run `workload` |
 | Tile utilization (core less notch) | 58% | 57.8%, spare cells included | runs/release_1_5.rst (run of the release commit) |
@@ -61,7 +67,7 @@ run records.
 | Clock insertion at SS | at most 600 ps | 559.0 ps, flat timing of the routed segment (tile pins 296.6 ps against the 320 ps share, tiles 262.4 ps against 270) | runs/release_1_5.rst (run of the release commit) |
 | Clock skew | within 100 ps | 66.5 ps at SS (clk, flat timing), 47.3 ps (fabric_clk); segment registers within 18.2 / 14.5 / 14.9 ps (SS, TT, FF) of the tiles' mean arrival | runs/release_1_5.rst (run of the release commit) |
 | Cascade flops | within 30 ps at every corner | flat timing of the segment 13.2 / 9.9 / 8.2 ps (SS, TT, FF); tile 7.2 / 5.4 / 4.2 ps | runs/release_1_5.rst (run of the release commit) |
-| Static IR drop | at most 3% (1% tile, 2% segment), at every bump phase | tile 0.25%; segment @@SEG_IR@@ | runs/release_1_5.rst (run of the release commit) |
+| Static IR drop | at most 3% (1% tile, 2% segment), at every bump phase | tile 0.25%; segment VDD 1.76%, VSS 1.67% (sign-off); @@SWEEP@@ | runs/release_1_5.rst (run of the release commit) |
 | Liberty against flat timing | within 10 ps | segment's models and tile's views: every compared arc within 10 ps at SS, TT and FF | runs/release_1_5.rst (run of the release commit) |
 | Two-instance stack | setup and hold met at SS and FF | cascade setup +557.9 ps (SS), hold +114.6 ps (FF) | runs/release_1_5.rst (run of the release commit) |
 
