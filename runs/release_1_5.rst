@@ -202,7 +202,9 @@ feeders' queue-entry clock-gate enables (``u_feeder[5].g_slice[1]``, +9.4
 ps), whose logic now also takes the slice's held count. The tile's worst
 corner is the output setup of ``scan_out`` at FF in shift mode, as before.
 
-@@SWEEP@@
+The phase sweep found the committed bump phases the worst again (VDD 1.736%
+at 19.26, 0 um; VSS 1.644% at 42.02, 39.84 um; difference 0.000 points,
+1,179 s).
 
 Review of the change
 --------------------

@@ -454,10 +454,14 @@ figure.
      - both
      - both levels rebuilt, sign-off, project scripts and hand-off, in two
        passes
-     - @@ROW_SETUP@@
+     - +9.4 (segment), +8.1 (flat, SS), +17.4 (tile)
      - 0
-     - @@ROW_HOLD@@
+     - +8.0 (segment), +7.6 (flat, FF), +7.6 (tile)
      - 0
      - none beyond a stock block's
-     - @@ROW_NOTE@@
+     - tile SIGNOFF PASS (28); segment FAIL on ``exceptions`` and
+       ``crossings`` of the new shift-mode timing of ``scan_en``, fixed in
+       the SDC and the configuration, then OPEN on macros alone (29) in the
+       second pass; every project script passed; 144.58 mW, VDD 1.76%, VSS
+       1.67%, 4,215.0 um2 cells
 

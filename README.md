@@ -67,7 +67,7 @@ run records.
 | Clock insertion at SS | at most 600 ps | 559.0 ps, flat timing of the routed segment (tile pins 296.6 ps against the 320 ps share, tiles 262.4 ps against 270) | runs/release_1_5.rst (run of the release commit) |
 | Clock skew | within 100 ps | 66.5 ps at SS (clk, flat timing), 47.3 ps (fabric_clk); segment registers within 18.2 / 14.5 / 14.9 ps (SS, TT, FF) of the tiles' mean arrival | runs/release_1_5.rst (run of the release commit) |
 | Cascade flops | within 30 ps at every corner | flat timing of the segment 13.2 / 9.9 / 8.2 ps (SS, TT, FF); tile 7.2 / 5.4 / 4.2 ps | runs/release_1_5.rst (run of the release commit) |
-| Static IR drop | at most 3% (1% tile, 2% segment), at every bump phase | tile 0.25%; segment VDD 1.76%, VSS 1.67% (sign-off); @@SWEEP@@ | runs/release_1_5.rst (run of the release commit) |
+| Static IR drop | at most 3% (1% tile, 2% segment), at every bump phase | tile 0.25%; segment VDD 1.76%, VSS 1.67% (sign-off); the committed bump phases are the worst of the sweep (VDD 1.736%, VSS 1.644%) | runs/release_1_5.rst (run of the release commit) |
 | Liberty against flat timing | within 10 ps | segment's models and tile's views: every compared arc within 10 ps at SS, TT and FF | runs/release_1_5.rst (run of the release commit) |
 | Two-instance stack | setup and hold met at SS and FF | cascade setup +557.9 ps (SS), hold +114.6 ps (FF) | runs/release_1_5.rst (run of the release commit) |
 
