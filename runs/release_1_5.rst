@@ -36,9 +36,9 @@ whole reset still waits for ``reg_req`` to fall.
 
 Timing of ``scan_en``. Both levels' shift SDCs held ``scan_en`` at 1 by
 case analysis, so no sign-off mode timed it. The shift SDCs now give it the
-5 ns shift budget (against both clocks in the segment, with the arrival
-counted from one clock bounded to a shift period at the other clock's
-flops), and ``test_mode`` stays a constant as a static control.
+5 ns shift budget, against both clocks in the segment, where its setup is a
+bound of one shift period from the pin and its hold is checked against each
+clock's arrival. ``test_mode`` stays a constant as a static control.
 
 Tests
 -----
