@@ -117,8 +117,9 @@ runs the model tests, the vector check, the testbench (with the patches of
 releases 1.4 and 1.5), the mutants, the coverage, the tile flow through
 placement, the early sign-off check of the placed tile, the floorplan check,
 and the segment's synthesis with its early sign-off check, and ends with a
-line `ci: N passed, N failed`. It took 22 minutes on 15 cores in a clean
-clone of `ec64434` ("ci: 9 passed, 0 failed"), beside a sign-off run of the
+line `ci: N passed, N failed`. It took 21 minutes on 15 cores in a clean
+clone of `cd4d653` ("ci: 9 passed, 0 failed"), beside the phase sweep of the
+release run, and 22 minutes at `ec64434` beside a sign-off run of the
 segment.
 
 `make signoff` rebuilds both levels to GDS from a clean checkout, runs
